@@ -1,0 +1,210 @@
+Hematite-WDB implementation plan
+================================
+
+``hn_wdb`` is the write-data buffer of one CHI home-node slice, built flat
+in ASAP7 at 900 MHz. The port-visible behaviour is specified in the
+interface document (Hematite-WDB interface). This document is the
+specification of how it is built: the units, the pipeline, the memories,
+clocks, resets and modes, the floorplan, the power grid, scan, and the
+sizes and margins that follow from them.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. Kit cells appear only
+inside the three wrappers.
+
+=================== ===================================================================
+Module              Function
+=================== ===================================================================
+``hn_wdb``          top: reset synchronizers, root clock gates, unit instances
+``wdb_req_in``      both REQ capture registers, request check, registered ``ready``
+``wdb_alloc``       free vector, the two entries set aside each cycle, expected beats
+``wdb_addr_cam``    line addresses in registers; each new address compared with every
+                    allocated entry and with the other new one
+``wdb_dep_matrix``  one register for each ordered entry pair; row set at allocation,
+                    column cleared at pick; row-empty vector
+``wdb_picker``      ready vector, round-robin pointer and pick of one entry a cycle
+``wdb_credits``     memory-side credit counters and the credit term
+``wdb_rsp_out``     the two RSP queues; each port driven from its head register
+``wdb_dat_in``      both DAT capture registers, registered ``ready``, parity check,
+                    beat decode and legality, beat-taken and beat-written flags
+``wdb_write_xbar``  the holding queue of each bank group and its write register
+``wdb_bank_group``  one group: four data macros and one byte-enable and parity macro
+``wdb_attr_store``  the two attribute macros, one written by each REQ port
+``wdb_egress``      read pipeline and the registered memory-side flits
+``wdb_csr``         core-domain registers: control, node IDs, errors, counters
+``wdb_axil``        AXI4-Lite slave in the ``aclk`` domain
+``wdb_sram_64x64``  wrapper of the ``fakeregfile_64x64`` macro
+``wdb_clock_gate``  wrapper of the ASAP7 integrated clock gate, with its test enable
+``wdb_sync``        two-register synchronizer, used for both resets
+=================== ===================================================================
+
+Parameters
+----------
+
+================ ======= ================================================================
+Name             Value   Note
+================ ======= ================================================================
+``ENTRIES``      40      32 to 44 allowed; chosen at the first synthesis for about
+                         50,000 placed instances
+line address     46 bits ``addr[51:6]``
+beat             256     data, with 32 byte enables and 32 parity bits
+DBID             6 bits  the entry index
+credit counters  4 bits  up to 15 credits a link
+RSP queue        4       DBIDResps a port, the one on the port included
+holding queue    3       beats a bank group, besides its write register
+================ ======= ================================================================
+
+Pipeline
+--------
+
+Cycles count from the cycle in which a transfer takes place at the port.
+
+======== ====== ==========================================================================
+Path     Cycle  Work
+======== ====== ==========================================================================
+Request  R0     REQ transfer; captured at the end of R0
+\        R1     request check; CAM compare; the entry set aside for the port is
+                allocated; line address, entry state and dependency row written at the
+                end of R1; attribute word and DBIDResp registered
+\        R2     DBIDResp valid on ``txrspN_``; attribute macro written at the end of R2
+Beat     D0     DAT transfer; captured at the end of D0
+\        D1     decode, legality and parity check; legal beats join their group's
+                holding queue; the oldest beat of each group is registered as the macro
+                write inputs
+\        D2     macro written at the end of D2; beat-written flag set at the same edge
+Release  P0     pick; at the end of P0 the entry's column is cleared, its allocated bit
+                cleared, one credit taken from each link and the pick registered
+\        P1     read address on all 12 macros; line address and entry state copied to
+                the egress registers; entry returned to the free vector at the end of P1
+\        P2     read data out of the macros (clock to output 218 ps, 240 ps derated);
+                flits registered at the end of P2
+\        P3     flits valid on ``mc_req_``, ``mc_dat0_`` and ``mc_dat1_``
+======== ====== ==========================================================================
+
+Each bank group writes one beat a cycle. The DAT ``ready`` is registered,
+so it cannot see the beats being captured in the same cycle. It is held
+low while either holding queue will hold more than one beat, and the
+three places of the queue cover the beats that arrive before it falls:
+with one beat held, two arrivals in each of the next two cycles raise the
+count to two and then three, and ``ready`` is low by then. The capture
+registers load only on ``valid`` and ``ready`` together, so a beat that
+is not taken is never overwritten.
+
+An entry keeps two flags for each beat. *Taken* is set when a legal beat
+joins a holding queue (or at allocation, for an absent beat) and is what
+the legality check reads, so it covers beats still in the write pipeline.
+*Written* is set at the edge that writes the macro and is what the ready
+term reads, so a line is first pickable in the cycle after its second
+beat is written, and a read never meets a write to the same word at one
+edge.
+
+An entry picked in P0 returns to the free vector at the end of P1 and can
+be allocated from P2. Its attribute word is read at the end of P1, before
+a new owner's word can be written at the end of R2 = P3.
+
+Pick loop
+   The loop runs from the dependency registers through the row OR, the
+   ready term with the credit term, the 40-way round-robin pick and the
+   column clear, back to the same registers. It must close in one cycle,
+   because a dependent write is picked in the cycle after its
+   predecessor. The credit counters and the round-robin pointer close
+   their own loops through the same pick.
+
+The dependency bit for entry i on entry j is set when i is allocated and
+j is allocated with the same line, and cleared when j is picked. When j is
+picked in the cycle in which i is allocated, the clear wins.
+
+Memories
+--------
+
+There are 12 ``fakeregfile_64x64`` macros (64 words of 64 bits, one write
+and one read port, bit write mask, 8.36 by 28 um, all pins on the west
+edge on M4). Bank group 0 holds DataID 0 and group 1 holds DataID 2. Each
+group has four data macros, one for each 64-bit lane of the beat, and a
+fifth for the 32 byte enables and 32 parity bits. Two attribute macros
+hold the request fields that the memory-side REQ needs (opcode class,
+``addr[5:0]``, size, ns, memattr and qos, 25 bits), one written by each REQ
+port. Every macro is addressed by entry index. Data macros are written
+whole, with the mask at all ones, so a byte lane never holds an earlier
+line's data.
+
+The kit's Verilog model of this macro has other ports than its LEF and
+Liberty, so the project supplies its own (``rtl/fakeregfile_64x64.sv``):
+a write at a rising ``wclk`` edge with ``wen_in`` high stores
+``wdata_in`` under ``wmask_in``, and a read at a rising ``rclk`` edge with
+``ren_in`` high loads ``rdata_out`` from ``raddr_in``. The Liberty has only
+a typical view, so timing derates the macro by 10%.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock, 1,111 ps, with 33 ps of setup and 8 ps of hold
+uncertainty and 5% on-chip variation. ``aclk`` is the register clock at
+2,222 ps, divided from ``clk`` outside the block with its rising edges on
+every second rising edge of ``clk``. Both are timed as one synchronous
+pair, so paths between them need no synchronizer. A register write
+crosses as a strobe one ``aclk`` cycle long, which ``clk`` sees at two
+edges; the core takes the first edge only, and the slave never gives two
+strobes in consecutive ``aclk`` cycles. The ``aclk`` tree is delayed at
+its root to the mean insertion delay of the ``clk`` tree, within 30 ps.
+
+Each reset pin passes through a two-register ``wdb_sync`` in its own
+domain and then one more register, giving two reset signals a domain:
+
+* the early reset, the synchronizer output, which resets the registers
+  that drive port readies and valids;
+* the main reset, one cycle later, which resets everything else.
+
+Every register has a synchronous reset, because ASAP7's scan flops have
+no asynchronous reset. The early reset forces the port handshakes low one
+cycle before the state they guard is reset, and lets them rise in the
+first cycle after that state leaves reset, which is what the interface
+document states cycle by cycle. In ``test_mode`` the reset pins drive both
+signals directly, so the tester controls reset during capture.
+
+Modes
+-----
+
+======== ========== ========== ============================= ======================
+Mode     ``clk``    ``aclk``   Case analysis                 Constraints
+======== ========== ========== ============================= ======================
+func     1,111 ps   2,222 ps   ``scan_en`` 0, ``test_mode``  ``constraints/func.sdc``
+                               0
+shift    10,000 ps  10,000 ps  ``scan_en`` 1, ``test_mode``  ``constraints/shift.sdc``
+                               1
+======== ========== ========== ============================= ======================
+
+Clock gating
+------------
+
+Idle power is mostly clock tree, so the three large branches are gated
+near the root by ``wdb_clock_gate`` instances in ``hn_wdb``.
+
+=============== ============================================== ==============================
+Gate            Registers behind it                            Enable
+=============== ============================================== ==============================
+matrix          dependency registers                           any entry allocated, or a
+                                                               request in R1
+cam             line-address registers, attribute write        a request in R1
+                registers
+line buffer     holding queues, write registers, data macros'  a beat in D1 or D2, or a pick
+                clocks, egress and flit registers              in P1, P2 or P3
+attribute       attribute macros' clocks                       a request in R2, or a pick in
+                                                               P1
+=============== ============================================== ==============================
+
+These enables come from registers, so they are early enough for a gate
+near the root. The pick register, the round-robin pointer, the entry
+state and the credit counters are not behind a root gate, because they
+change in cycles that no registered enable predicts. The port capture
+registers sit behind leaf gates enabled by the port's ``valid`` and
+``ready``; a leaf gate sees a late clock, so that enable meets setup. The
+captured ``valid`` bit itself is not gated. Synthesis adds further gates
+for registers with an enable.
+
+Every gate's enable includes both reset signals of its domain, because
+every register has a synchronous reset and needs clock edges while reset
+is active. In ``shift`` every gate is held open by ``scan_en`` on its
+test enable.
