@@ -208,3 +208,32 @@ Every gate's enable includes both reset signals of its domain, because
 every register has a synchronous reset and needs clock edges while reset
 is active. In ``shift`` every gate is held open by ``scan_en`` on its
 test enable.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% derates on
+cells and nets, early and late, and 10% on the macros, whose Liberty has
+only a typical view.
+
+=============================== ========== ===================================================
+Path                            Budget     Derivation
+=============================== ========== ===================================================
+register to register            about 870  1,111 - 33 uncertainty - 110 scan-flop clock to
+                                           output - 36 setup, less 5% for the derate
+pick loop (estimate)            620        about 19 gate levels; 250 ps to spare
+CAM compare (estimate)          400        46-bit compare and a 40-way OR into the row
+mesh inputs to first register   628        1,111 - 450 - 33, before derates and setup
+``lcrdv`` to first register     468        1,111 - 610 - 33
+RSP and ``ready`` outputs       578        1,111 - 500 - 33, from the clock edge
+memory-side outputs             528        1,111 - 550 - 33
+AXI4-Lite, each way             1,089      2,222 - 1,100 - 33
+macro read data to register     about 790  1,111 - 33 - 240 derated clock to output - 36
+                                           setup, less derates
+=============================== ========== ===================================================
+
+Every mesh input therefore reaches its capture register through at most
+one gate, and every output comes straight from a register, each placed
+within 20 um of its pin. Port budgets count from the mean clock arrival
+at the registers, so the port registers must stay within 55 ps (5% of the
+period) of that mean after clock tree synthesis.

@@ -1,0 +1,136 @@
+Hematite-WDB design review
+==========================
+
+The plan was reviewed once before design work started, against the
+requirements alone, for faults in ordinary operation, in limits, errors
+and mode changes, and in the budgets. Each finding was worked through a
+concrete case, the plan was changed, and the last column names the bench
+run or flow run that must show the fix. Bench runs are the ``+test=``
+runs of the testbench (Hematite-WDB verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Beat lost at the DAT ports. ``ready`` is registered and cannot see
+       the beats being captured. With DataID 0 on both ports in two
+       consecutive cycles, group 0 writes one beat a cycle, one waits in a
+       single slot, and a fourth stays in a capture register that the next
+       ``valid`` overwrites. Dropping ``ready`` on every conflict would
+       also halve the rate of the lockstep pattern.
+     - serious
+     - A holding queue of three beats for each group; ``ready`` low while
+       either queue holds more than one beat; capture registers load only
+       on ``valid`` and ``ready`` together.
+     - ``banks`` (same-group bursts on both ports, no beat lost or taken
+       twice); ``workload`` (lockstep pattern at full rate)
+   * - 2
+     - Attribute word not written from idle. A lone request opens the CAM
+       gate in R1, but in R2, when the attribute macro is written, no
+       enable is true, so the line leaves with an earlier owner's
+       attributes.
+     - serious
+     - The attribute macros have their own gate, enabled by a request in
+       R2 or a pick in P1.
+     - ``partial`` (isolated requests from idle, every ``mc_req_`` field
+       checked); four-state run
+   * - 3
+     - Pick register frozen by the matrix gate. When the last allocated
+       entry is picked, the gate closes, the registered pick is never
+       cleared, and the line is sent again every cycle without credits.
+       Credits returned while the gate is closed are lost.
+     - serious
+     - Pick register, round-robin pointer, entry state and credit counters
+       stay on the free-running clock; the line-buffer enable uses only
+       registered pick stages.
+     - ``credits`` (single writes from idle with exactly one flit each;
+       credits returned while idle counted through ``STATUS``)
+   * - 4
+     - No clock during reset. Every register has a synchronous reset, but
+       the gated branches have unknown enables at power-up, so egress
+       valids and picker state keep their random start.
+     - serious
+     - Both reset signals of the domain are part of every gate's enable.
+     - four-state run (no control output unknown after reset); gate-level
+       bench runs from random starts and from all ones
+   * - 5
+     - ECO field written with 0. The compare "credits at least 0" is true
+       at zero credits, the counter wraps, and flits leave without
+       credit. A base bench writing all ones to ``CTRL`` would also set
+       the field to 3 on the ECO revision and break the trace comparison.
+     - serious
+     - A write of 0 keeps the old value and sets an error bit; in the base
+       revision the field reads 1 and ignores writes, and base benches
+       write it only with 1.
+     - ECO bench with writes of 0 to 3 and a check that no flit leaves
+       without a credit; trace comparison of both revisions over every
+       base run
+   * - 6
+     - A write of 32 bytes or less carries one beat. "Both beats in" is
+       never true, the entry never leaves and blocks its line, and the
+       absent beat's byte-enable word holds an earlier owner's enables.
+     - serious
+     - Expected beats recorded at allocation from ``size`` and
+       ``addr[5]``; an absent beat counts as written; its data and byte
+       enables are zero at egress.
+     - ``partial`` (writes of 1 to 32 bytes in each half of the line)
+   * - 7
+     - Control column too dense. Five slice columns of 24.4 um leave 38 um
+       for about 2,950 um2 of CAM, matrix and control, 79% at synthesis
+       and up to 98% after growth, where the pick loop and the ECO's room
+       sit.
+     - serious
+     - Slices 0 and 1, and 2 and 3, face each other across one channel,
+       widening the control column to about 66 um, held below 55% at the
+       first placement.
+     - first placement, with the control column's density in the run
+       records
+   * - 8
+     - IR budget too low. Sign-off adds 1.2 mW to each macro's Liberty
+       power, which charges 1.345 pJ an edge on each clock, so a macro at
+       full rate counts about 6 mW and the block about 90 mW. Fed at
+       40 um points, the drop is 4.4 to 5.4%.
+     - serious
+     - Grid sized for about 6 mW a macro, fed on each rail's M9 straps
+       under 16 um pads on a 30 um pitch, stated in the integration notes
+       as the chip's feed.
+     - sign-off power and drop on the first routed database
+   * - 9
+     - Duplicate beat within the write pipeline. A duplicate one cycle
+       after the original, or the same beat on both ports at once, passes
+       a check that reads only the written flags, overwrites the word and
+       logs no error.
+     - moderate
+     - Legality reads a taken flag set when the beat joins the queue, and
+       compares the two ports in the same cycle.
+     - ``errors`` (duplicates 0, 1 and 2 cycles apart)
+   * - 10
+     - Logic budget overstated. Scan-flop clock to output (about 110 ps)
+       and the 5% derate leave about 870 ps, not 940 ps, and the pick loop
+       is nearer 620 ps.
+     - moderate
+     - Budgets restated in the plan.
+     - placed timing at the slow corner with scan flops, gates, derates
+       and uncertainty
+   * - 11
+     - Throughput depends on the beat pattern. With random DataIDs a group
+       is asked for one beat a cycle on average, so intake falls below
+       57.6 GB/s.
+     - moderate
+     - The interface document states the pattern at which full rate holds
+       and that random DataIDs fall below it.
+     - ``workload`` (``ingress_gbps``, ``egress_gbps``);
+       ``random_dataid`` (its own rate)
+   * - 12
+     - Credits around a core reset. ``lcrdv`` pulses in the cycles before
+       the synchronized reset ends are dropped.
+     - moderate
+     - The interface document states the memory-side link reset to the
+       cycle.
+     - ``core_reset`` (credit accounting after a reset in mid-traffic)
