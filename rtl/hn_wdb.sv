@@ -202,15 +202,15 @@ module hn_wdb #(
   logic [1:0][24:0]        attr_word;
   logic                    stage_valid;
   logic                    flit_valid;
-  logic                    req_enable;
+  logic                    req_enable_next;
   logic                    release_enable;
   logic [10:0]             hn_id;
   logic [10:0]             mc_id;
   logic                    cfg_strobe;
-  logic [7:0]              cfg_write_address;
+  logic [5:0]              cfg_write_word;
   logic [31:0]             cfg_write_data;
   logic [3:0]              cfg_write_bytes;
-  logic [7:0]              cfg_read_address;
+  logic [5:0]              cfg_read_word;
   logic [31:0]             cfg_read_data;
 
   // root clock gates
@@ -278,7 +278,7 @@ module hn_wdb #(
     .rxreq1_qos(rxreq1_qos),
     .txrsp0_ready(txrsp0_ready),
     .txrsp1_ready(txrsp1_ready),
-    .req_enable(req_enable),
+    .req_enable_next(req_enable_next),
     .free_count_next(free_count_next),
     .rsp_count_stay(rsp_count_stay),
     .rsp_count_pop(rsp_count_pop),
@@ -338,17 +338,14 @@ module hn_wdb #(
     .push_tgtid(request_srcid),
     .push_txnid(request_txnid),
     .push_dbid(alloc_index),
-    .hn_id(hn_id),
     .txrsp0_ready(txrsp0_ready),
     .txrsp1_ready(txrsp1_ready),
     .txrsp0_valid(txrsp0_valid),
     .txrsp0_tgtid(txrsp0_tgtid),
-    .txrsp0_srcid(txrsp0_srcid),
     .txrsp0_txnid(txrsp0_txnid),
     .txrsp0_dbid(txrsp0_dbid),
     .txrsp1_valid(txrsp1_valid),
     .txrsp1_tgtid(txrsp1_tgtid),
-    .txrsp1_srcid(txrsp1_srcid),
     .txrsp1_txnid(txrsp1_txnid),
     .txrsp1_dbid(txrsp1_dbid),
     .count_stay(rsp_count_stay),
@@ -503,15 +500,11 @@ module hn_wdb #(
     .bank_data(bank_data),
     .bank_be(bank_be),
     .bank_parity(bank_parity),
-    .hn_id(hn_id),
-    .mc_id(mc_id),
     .stage_valid(stage_valid),
     .flit_valid(flit_valid),
     .mc_req_valid(mc_req_valid),
     .mc_req_opcode(mc_req_opcode),
     .mc_req_txnid(mc_req_txnid),
-    .mc_req_srcid(mc_req_srcid),
-    .mc_req_tgtid(mc_req_tgtid),
     .mc_req_addr(mc_req_addr),
     .mc_req_size(mc_req_size),
     .mc_req_ns(mc_req_ns),
@@ -529,15 +522,22 @@ module hn_wdb #(
     .mc_dat1_parity(mc_dat1_parity)
   );
 
+  // source and target IDs come straight from NODEID
+  assign txrsp0_srcid = hn_id;
+  assign txrsp1_srcid = hn_id;
+  assign mc_req_srcid = hn_id;
+  assign mc_req_tgtid = mc_id;
+
   // registers
   wdb_csr u_csr (
     .clk(clk),
+    .rst_early(core_reset_early),
     .rst(core_reset),
     .write_strobe(cfg_strobe),
-    .write_address(cfg_write_address),
+    .write_word(cfg_write_word),
     .write_data(cfg_write_data),
     .write_bytes(cfg_write_bytes),
-    .read_address(cfg_read_address),
+    .read_word(cfg_read_word),
     .read_data(cfg_read_data),
     .request_legal(request_legal),
     .bad_request(|(request_valid & ~request_legal)),
@@ -550,7 +550,7 @@ module hn_wdb #(
     .req_credits(req_credits),
     .dat0_credits(dat0_credits),
     .dat1_credits(dat1_credits),
-    .req_enable(req_enable),
+    .req_enable_next(req_enable_next),
     .release_enable(release_enable),
     .hn_id(hn_id),
     .mc_id(mc_id)
@@ -579,10 +579,10 @@ module hn_wdb #(
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .write_strobe(cfg_strobe),
-    .write_address(cfg_write_address),
+    .write_word(cfg_write_word),
     .write_data(cfg_write_data),
     .write_bytes(cfg_write_bytes),
-    .read_address(cfg_read_address),
+    .read_word(cfg_read_word),
     .read_data(cfg_read_data)
   );
 

@@ -21,36 +21,38 @@ module wdb_axil (
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
   output logic        write_strobe,
-  output logic [7:0]  write_address,
+  output logic [5:0]  write_word,
   output logic [31:0] write_data,
   output logic [3:0]  write_bytes,
-  output logic [7:0]  read_address,
+  output logic [5:0]  read_word,
   input  logic [31:0] read_data
 );
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  function automatic logic listed(input logic [7:0] address);
-    return (address[7:5] == 3'd0) & (address[1:0] == 2'd0) & (address[4:2] != 3'd7);
+  // registers at word addresses 0 to 6, byte offset ignored
+  function automatic logic listed(input logic [5:0] word);
+    return word <= 6'd6;
   endfunction
 
-  logic [7:0]  aw_address;
-  logic [31:0] w_data;
-  logic [3:0]  w_strobe;
+  logic [5:0]  aw_word;
   logic        write_ready_next;
+  logic        write_fire;
   logic        read_ready_next;
+  logic        read_fire;
 
-  // payload sampled when valid is first seen; it is stable until the transfer
+  // responses are decoded from the addresses sampled when ready rises, which
+  // AXI holds until the transfer, to keep the decoders off the input paths
   always_ff @(posedge aclk) begin
-    aw_address <= s_axi_awaddr;
-    w_data <= s_axi_wdata;
-    w_strobe <= s_axi_wstrb;
-    read_address <= s_axi_araddr;
+    aw_word <= s_axi_awaddr[7:2];
+    read_word <= s_axi_araddr[7:2];
   end
 
   // write channels
   assign write_ready_next = ~rst_early & ~core_in_reset & s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~s_axi_bvalid;
+
+  assign write_fire = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
 
   always_ff @(posedge aclk) begin
     s_axi_awready <= write_ready_next;
@@ -61,15 +63,15 @@ module wdb_axil (
     if (rst_early) begin
       s_axi_bvalid <= 1'b0;
     end else begin
-      s_axi_bvalid <= s_axi_awready | (s_axi_bvalid & ~s_axi_bready);
+      s_axi_bvalid <= write_fire | (s_axi_bvalid & ~s_axi_bready);
     end
   end
 
   always_ff @(posedge aclk) begin
     if (rst) begin
       s_axi_bresp <= OKAY;
-    end else if (s_axi_awready) begin
-      s_axi_bresp <= listed(aw_address) ? OKAY : SLVERR;
+    end else if (write_fire) begin
+      s_axi_bresp <= listed(aw_word) ? OKAY : SLVERR;
     end
   end
 
@@ -78,20 +80,22 @@ module wdb_axil (
     if (rst) begin
       write_strobe <= 1'b0;
     end else begin
-      write_strobe <= s_axi_awready;
+      write_strobe <= write_fire;
     end
   end
 
   always_ff @(posedge aclk) begin
     if (s_axi_awready) begin
-      write_address <= aw_address;
-      write_data <= w_data;
-      write_bytes <= w_strobe;
+      write_word <= s_axi_awaddr[7:2];
+      write_data <= s_axi_wdata;
+      write_bytes <= s_axi_wstrb;
     end
   end
 
   // read channels
   assign read_ready_next = ~rst_early & ~core_in_reset & s_axi_arvalid & ~s_axi_arready & ~s_axi_rvalid;
+
+  assign read_fire = s_axi_arready & s_axi_arvalid;
 
   always_ff @(posedge aclk) begin
     s_axi_arready <= read_ready_next;
@@ -101,7 +105,7 @@ module wdb_axil (
     if (rst_early) begin
       s_axi_rvalid <= 1'b0;
     end else begin
-      s_axi_rvalid <= s_axi_arready | (s_axi_rvalid & ~s_axi_rready);
+      s_axi_rvalid <= read_fire | (s_axi_rvalid & ~s_axi_rready);
     end
   end
 
@@ -109,9 +113,9 @@ module wdb_axil (
     if (rst) begin
       s_axi_rdata <= '0;
       s_axi_rresp <= OKAY;
-    end else if (s_axi_arready) begin
+    end else if (read_fire) begin
       s_axi_rdata <= read_data;
-      s_axi_rresp <= listed(read_address) ? OKAY : SLVERR;
+      s_axi_rresp <= listed(read_word) ? OKAY : SLVERR;
     end
   end
 

@@ -14,31 +14,49 @@ module wdb_credits (
 
   logic [2:0]      returned;
   logic [2:0][3:0] count;
-  logic [2:0]      dropped;
+  logic [2:0][3:0] count_kept;
+  logic [2:0][3:0] count_taken;
+  logic [2:0]      full;
+  logic [2:0]      accepted;
+  logic            term_kept;
+  logic            term_taken;
 
   // returned credits count one cycle after the pulse
   always_ff @(posedge clk) begin
     returned <= {mc_dat1_lcrdv, mc_dat0_lcrdv, mc_req_lcrdv} & {3{~rst}};
   end
 
+  // next counts without and with a pick, a credit taken and one returned cancel
   for (genvar link = 0; link < 3; link++) begin : g_link
-    assign dropped[link] = returned[link] & ~take & (&count[link]);
+    assign full[link] = &count[link];
+    assign accepted[link] = returned[link] & ~full[link];
+    assign count_kept[link] = count[link] + 4'(accepted[link]);
+    assign count_taken[link] = count[link] + 4'(returned[link]) - 4'd1;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         count[link] <= '0;
-      end else if (returned[link] & ~take & ~dropped[link]) begin
-        count[link] <= count[link] + 4'd1;
-      end else if (~returned[link] & take) begin
-        count[link] <= count[link] - 4'd1;
+      end else begin
+        count[link] <= take ? count_taken[link] : count_kept[link];
       end
     end
   end
 
-  assign overflow = |dropped;
+  assign overflow = ~take & |(returned & full);
 
-  // replaced by a compare with CREDIT_RESERVE in the next revision
-  assign credit_term = (|count[0]) & (|count[1]) & (|count[2]);
+  // the credit term is registered from the next counts to keep the counter
+  // compare out of the pick loop. The next revision compares the DAT counters
+  // with CREDIT_RESERVE here.
+  assign term_kept = (|count_kept[0]) & (|count_kept[1]) & (|count_kept[2]);
+  assign term_taken = (|count_taken[0]) & (|count_taken[1]) & (|count_taken[2]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_term <= 1'b0;
+    end else begin
+      credit_term <= take ? term_taken : term_kept;
+    end
+  end
 
   assign req_credits = count[0];
   assign dat0_credits = count[1];

@@ -1,11 +1,12 @@
 module wdb_csr (
   input  logic        clk,
+  input  logic        rst_early,
   input  logic        rst,
   input  logic        write_strobe,
-  input  logic [7:0]  write_address,
+  input  logic [5:0]  write_word,
   input  logic [31:0] write_data,
   input  logic [3:0]  write_bytes,
-  input  logic [7:0]  read_address,
+  input  logic [5:0]  read_word,
   output logic [31:0] read_data,
   input  logic [1:0]  request_legal,
   input  logic        bad_request,
@@ -18,7 +19,7 @@ module wdb_csr (
   input  logic [3:0]  req_credits,
   input  logic [3:0]  dat0_credits,
   input  logic [3:0]  dat1_credits,
-  output logic        req_enable,
+  output logic        req_enable_next,
   output logic        release_enable,
   output logic [10:0] hn_id,
   output logic [10:0] mc_id
@@ -30,6 +31,7 @@ module wdb_csr (
   logic        write_nodeid;
   logic        write_err;
   logic        clear_counters;
+  logic        req_enable;
   logic [3:0]  err_status;
   logic [3:0]  err_event;
   logic [31:0] req_count;
@@ -38,26 +40,35 @@ module wdb_csr (
   logic [1:0]  req_increment;
   logic [1:0]  beat_increment;
 
-  // the strobe lasts one aclk cycle, two clk edges; the first one is taken.
-  // no reset here, so a write whose first edge falls into a core reset is
-  // not taken at the second edge after it
+  // the strobe lasts one aclk cycle and is seen at two clk edges, of which
+  // the first is taken. This register takes the early reset, whose last edge
+  // is followed by a main reset edge, so a write whose first edge falls in a
+  // core reset is never replayed at its second.
   always_ff @(posedge clk) begin
-    strobe_seen <= write_strobe;
+    if (rst_early) begin
+      strobe_seen <= 1'b0;
+    end else begin
+      strobe_seen <= write_strobe;
+    end
   end
 
   assign write_take = write_strobe & ~strobe_seen;
-  assign write_ctrl = write_take & (write_address == 8'h00);
-  assign write_nodeid = write_take & (write_address == 8'h04);
-  assign write_err = write_take & (write_address == 8'h0C) & write_bytes[0];
+  assign write_ctrl = write_take & (write_word == 6'h00);
+  assign write_nodeid = write_take & (write_word == 6'h01);
+  assign write_err = write_take & (write_word == 6'h03) & write_bytes[0];
   assign clear_counters = write_ctrl & write_bytes[1] & write_data[8];
 
-  // control
+  // control, with REQ_EN ahead of its register for the REQ ready terms
+  assign req_enable_next = rst ? 1'b1 : (write_ctrl & write_bytes[0]) ? write_data[0] : req_enable;
+
+  always_ff @(posedge clk) begin
+    req_enable <= req_enable_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_enable <= 1'b1;
       release_enable <= 1'b1;
     end else if (write_ctrl & write_bytes[0]) begin
-      req_enable <= write_data[0];
       release_enable <= write_data[1];
     end
   end
@@ -116,14 +127,14 @@ module wdb_csr (
 
   // read mux, sampled by the register slave at the read transfer
   always_comb begin
-    case (read_address)
-      8'h00: read_data = {23'd0, 1'b0, 2'd0, 2'd1, 2'd0, release_enable, req_enable};
-      8'h04: read_data = {5'd0, mc_id, 5'd0, hn_id};
-      8'h08: read_data = {4'd0, dat1_credits, 4'd0, dat0_credits, 4'd0, req_credits, 2'd0, live_count};
-      8'h0C: read_data = {28'd0, err_status};
-      8'h10: read_data = req_count;
-      8'h14: read_data = beat_count;
-      8'h18: read_data = line_count;
+    case (read_word)
+      6'h00: read_data = {23'd0, 1'b0, 2'd0, 2'd1, 2'd0, release_enable, req_enable};
+      6'h01: read_data = {5'd0, mc_id, 5'd0, hn_id};
+      6'h02: read_data = {4'd0, dat1_credits, 4'd0, dat0_credits, 4'd0, req_credits, 2'd0, live_count};
+      6'h03: read_data = {28'd0, err_status};
+      6'h04: read_data = req_count;
+      6'h05: read_data = beat_count;
+      6'h06: read_data = line_count;
       default: read_data = '0;
     endcase
   end

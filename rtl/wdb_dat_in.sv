@@ -38,14 +38,12 @@ module wdb_dat_in #(
   output logic [ENTRIES-1:0]      beats_written
 );
 
+  localparam int DAT_W = 12 + 2 + 256 + 32 + 32;
+
   logic [1:0]              valid_in;
+  logic [1:0][DAT_W-1:0]   beat_in;
   logic [1:0]              ready;
   logic [1:0]              capture_enable;
-  logic [1:0][11:0]        txnid_in;
-  logic [1:0][1:0]         dataid_in;
-  logic [1:0][255:0]       data_in;
-  logic [1:0][31:0]        be_in;
-  logic [1:0][31:0]        parity_in;
   logic [1:0][11:0]        txnid;
   logic [1:0][1:0]         dataid;
   logic [ENTRIES-1:0][1:0] taken;
@@ -54,25 +52,17 @@ module wdb_dat_in #(
   logic                    ready_next;
 
   assign valid_in = {rxdat1_valid, rxdat0_valid};
+  assign beat_in[0] = {rxdat0_txnid, rxdat0_dataid, rxdat0_data, rxdat0_be, rxdat0_parity};
+  assign beat_in[1] = {rxdat1_txnid, rxdat1_dataid, rxdat1_data, rxdat1_be, rxdat1_parity};
   assign rxdat0_ready = ready[0];
   assign rxdat1_ready = ready[1];
 
   // capture registers
   assign capture_enable = (valid_in & ready) | {2{rst_early | rst}};
 
-  assign txnid_in = {rxdat1_txnid, rxdat0_txnid};
-  assign dataid_in = {rxdat1_dataid, rxdat0_dataid};
-  assign data_in = {rxdat1_data, rxdat0_data};
-  assign be_in = {rxdat1_be, rxdat0_be};
-  assign parity_in = {rxdat1_parity, rxdat0_parity};
-
   for (genvar port = 0; port < 2; port++) begin : g_capture
-    logic         capture_clk;
-    logic [11:0]  txnid_q;
-    logic [1:0]   dataid_q;
-    logic [255:0] data_q;
-    logic [31:0]  be_q;
-    logic [31:0]  parity_q;
+    logic             capture_clk;
+    logic [DAT_W-1:0] captured;
 
     wdb_clock_gate u_capture_gate (
       .clk(clk),
@@ -82,18 +72,10 @@ module wdb_dat_in #(
     );
 
     always_ff @(posedge capture_clk) begin
-      txnid_q <= txnid_in[port];
-      dataid_q <= dataid_in[port];
-      data_q <= data_in[port];
-      be_q <= be_in[port];
-      parity_q <= parity_in[port];
+      captured <= beat_in[port];
     end
 
-    assign txnid[port] = txnid_q;
-    assign dataid[port] = dataid_q;
-    assign beat_data[port] = data_q;
-    assign beat_be[port] = be_q;
-    assign beat_parity[port] = parity_q;
+    assign {txnid[port], dataid[port], beat_data[port], beat_be[port], beat_parity[port]} = captured;
   end
 
   always_ff @(posedge clk) begin
@@ -166,10 +148,14 @@ module wdb_dat_in #(
   end
 
   // ready while neither holding queue will hold more than one beat
-  assign ready_next = ~rst_early & (queue_count_next[0] <= 2'd1) & (queue_count_next[1] <= 2'd1);
+  assign ready_next = (queue_count_next[0] <= 2'd1) & (queue_count_next[1] <= 2'd1);
 
   always_ff @(posedge clk) begin
-    ready <= {2{ready_next}};
+    if (rst_early) begin
+      ready <= '0;
+    end else begin
+      ready <= {2{ready_next}};
+    end
   end
 
 endmodule

@@ -11,15 +11,11 @@ module wdb_egress (
   input  logic [1:0][255:0]  bank_data,
   input  logic [1:0][31:0]   bank_be,
   input  logic [1:0][31:0]   bank_parity,
-  input  logic [10:0]        hn_id,
-  input  logic [10:0]        mc_id,
   output logic               stage_valid,
   output logic               flit_valid,
   output logic               mc_req_valid,
   output logic [6:0]         mc_req_opcode,
   output logic [5:0]         mc_req_txnid,
-  output logic [10:0]        mc_req_srcid,
-  output logic [10:0]        mc_req_tgtid,
   output logic [51:0]        mc_req_addr,
   output logic [2:0]         mc_req_size,
   output logic               mc_req_ns,
@@ -43,7 +39,7 @@ module wdb_egress (
   logic [1:0]  stage_absent;
   logic [24:0] attr;
 
-  // P1: macro read, entry state copied
+  // P1 stage
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
@@ -61,7 +57,7 @@ module wdb_egress (
     end
   end
 
-  // P2: flits registered
+  // P2 stage, flits registered
   assign attr = stage_port ? attr_word[1] : attr_word[0];
 
   always_ff @(posedge clk) begin
@@ -82,8 +78,6 @@ module wdb_egress (
     if (rst) begin
       mc_req_opcode <= '0;
       mc_req_txnid <= '0;
-      mc_req_srcid <= '0;
-      mc_req_tgtid <= '0;
       mc_req_addr <= '0;
       mc_req_size <= '0;
       mc_req_ns <= 1'b0;
@@ -92,8 +86,6 @@ module wdb_egress (
     end else if (stage_valid) begin
       mc_req_opcode <= attr[24:18];
       mc_req_txnid <= stage_index;
-      mc_req_srcid <= hn_id;
-      mc_req_tgtid <= mc_id;
       mc_req_addr <= {stage_line, attr[17:12]};
       mc_req_size <= attr[11:9];
       mc_req_ns <= attr[8];

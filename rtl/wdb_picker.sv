@@ -15,13 +15,32 @@ module wdb_picker #(
   output logic               picked_valid
 );
 
-  function automatic logic [ENTRIES-1:0] prefix_or(input logic [ENTRIES-1:0] value);
-    logic [ENTRIES-1:0] result;
-    result = value;
-    for (int span = 1; span < ENTRIES; span = span * 2) begin
-      result = result | (result << span);
+  localparam int GROUP = 8;
+  localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
+
+  // bits set below each position, two-level over groups of eight
+  function automatic logic [ENTRIES-1:0] below(input logic [ENTRIES-1:0] value);
+    logic [GROUPS*GROUP-1:0] padded;
+    logic [GROUPS-1:0]       group_any;
+    logic [GROUPS-1:0]       lower_any;
+    logic [GROUPS*GROUP-1:0] result;
+    padded = (GROUPS * GROUP)'(value);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |padded[g*GROUP +: GROUP];
     end
-    return result;
+    for (int g = 0; g < GROUPS; g++) begin
+      lower_any[g] = 1'b0;
+      for (int h = 0; h < g; h++) begin
+        lower_any[g] = lower_any[g] | group_any[h];
+      end
+    end
+    for (int i = 0; i < GROUPS * GROUP; i++) begin
+      result[i] = lower_any[i / GROUP];
+      for (int j = (i / GROUP) * GROUP; j < i; j++) begin
+        result[i] = result[i] | padded[j];
+      end
+    end
+    return result[ENTRIES-1:0];
   endfunction
 
   function automatic logic [5:0] encode(input logic [ENTRIES-1:0] onehot);
@@ -36,8 +55,8 @@ module wdb_picker #(
   logic [ENTRIES-1:0] entry_ready;
   logic [ENTRIES-1:0] pointer_mask;
   logic [ENTRIES-1:0] ready_upper;
-  logic [ENTRIES-1:0] prefix_upper;
-  logic [ENTRIES-1:0] prefix_all;
+  logic [ENTRIES-1:0] below_upper;
+  logic [ENTRIES-1:0] below_all;
   logic [ENTRIES-1:0] pick_upper;
   logic [ENTRIES-1:0] pick_all;
   logic               any_upper;
@@ -46,20 +65,21 @@ module wdb_picker #(
 
   // first ready entry at or above the pointer, else the lowest
   assign ready_upper = entry_ready & pointer_mask;
-  assign prefix_upper = prefix_or(ready_upper);
-  assign prefix_all = prefix_or(entry_ready);
-  assign pick_upper = ready_upper & ~(prefix_upper << 1);
-  assign pick_all = entry_ready & ~(prefix_all << 1);
-  assign any_upper = prefix_upper[ENTRIES-1];
-  assign pick_valid = prefix_all[ENTRIES-1];
+  assign below_upper = below(ready_upper);
+  assign below_all = below(entry_ready);
+  assign pick_upper = ready_upper & ~below_upper;
+  assign pick_all = entry_ready & ~below_all;
+  assign any_upper = |ready_upper;
+  assign pick_valid = |entry_ready;
   assign pick = any_upper ? pick_upper : pick_all;
 
-  // the pointer is kept as a mask of the entries at or above it
+  // the pointer is kept as a mask of the entries at or above it, and the
+  // entries above the pick are those with a ready entry below them
   always_ff @(posedge clk) begin
     if (rst) begin
       pointer_mask <= '1;
     end else if (pick_valid) begin
-      pointer_mask <= any_upper ? prefix_upper << 1 : prefix_all << 1;
+      pointer_mask <= any_upper ? below_upper : below_all;
     end
   end
 

@@ -6,17 +6,14 @@ module wdb_rsp_out (
   input  logic [1:0][10:0] push_tgtid,
   input  logic [1:0][11:0] push_txnid,
   input  logic [1:0][5:0]  push_dbid,
-  input  logic [10:0]      hn_id,
   input  logic             txrsp0_ready,
   input  logic             txrsp1_ready,
   output logic             txrsp0_valid,
   output logic [10:0]      txrsp0_tgtid,
-  output logic [10:0]      txrsp0_srcid,
   output logic [11:0]      txrsp0_txnid,
   output logic [5:0]       txrsp0_dbid,
   output logic             txrsp1_valid,
   output logic [10:0]      txrsp1_tgtid,
-  output logic [10:0]      txrsp1_srcid,
   output logic [11:0]      txrsp1_txnid,
   output logic [5:0]       txrsp1_dbid,
   output logic [1:0][2:0]  count_stay,
@@ -28,7 +25,6 @@ module wdb_rsp_out (
   logic [1:0]                   port_ready;
   logic [1:0][3:0]              valid;
   logic [1:0][3:0][RSP_W-1:0]   slot;
-  logic [1:0][10:0]             srcid;
 
   assign port_ready = {txrsp1_ready, txrsp0_ready};
 
@@ -97,21 +93,11 @@ module wdb_rsp_out (
 
     assign count_stay[port] = rst ? '0 : 3'(valid_stay[0]) + 3'(valid_stay[1]) + 3'(valid_stay[2]) + 3'(valid_stay[3]);
     assign count_pop[port] = rst ? '0 : 3'(valid_pop[0]) + 3'(valid_pop[1]) + 3'(valid_pop[2]) + 3'(valid_pop[3]);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        srcid[port] <= '0;
-      end else begin
-        srcid[port] <= hn_id;
-      end
-    end
   end
 
   assign txrsp0_valid = valid[0][0];
   assign {txrsp0_tgtid, txrsp0_txnid, txrsp0_dbid} = slot[0][0];
-  assign txrsp0_srcid = srcid[0];
   assign txrsp1_valid = valid[1][0];
   assign {txrsp1_tgtid, txrsp1_txnid, txrsp1_dbid} = slot[1][0];
-  assign txrsp1_srcid = srcid[1];
 
 endmodule

@@ -53,7 +53,7 @@ module wdb_write_xbar (
       end
     end
 
-    // holding queue, oldest in slot 0; port 0's beat goes ahead of port 1's
+    // holding queue, oldest first, port 0's beat ahead of port 1's
     for (genvar k = 0; k < 3; k++) begin : g_slot
       logic [BEAT_W-1:0] next_slot;
 
