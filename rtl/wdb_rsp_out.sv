@@ -51,12 +51,14 @@ module wdb_rsp_out (
     assign load_pop = ~shifted & {shifted[2:0], 1'b1} & {4{push[port]}};
     assign valid_pop = shifted | load_pop;
 
-    for (genvar k = 0; k < 4; k++) begin : g_slot
-      if (k < 3) begin : g_inner
-        assign slot_pop[k] = load_pop[k] ? push_data : shifted[k] ? slot[port][k+1] : slot[port][k];
-      end else begin : g_last
-        assign slot_pop[k] = load_pop[k] ? push_data : slot[port][k];
-      end
+    for (genvar k = 0; k < 3; k++) begin : g_slot
+      assign slot_pop[k] = load_pop[k] ? push_data : shifted[k] ? slot[port][k+1] : slot[port][k];
+    end
+
+    // the REQ ready rule keeps a push away from a full queue
+    assign slot_pop[3] = slot[port][3];
+
+    for (genvar k = 0; k < 4; k++) begin : g_stay
       assign slot_stay[k] = load_stay[k] ? push_data : slot[port][k];
     end
 
