@@ -29,11 +29,13 @@
   "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "hn_wdb_tb",
-    "files": ["tb/hn_wdb_tb.sv"],
+    "files": ["tb/hn_wdb_tb_pkg.sv", "tb/hn_wdb_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=chains", "+test=banks", "+test=credits", "+test=errors",
+                 "+test=registers", "+test=core_reset", "+test=axi_reset", "+test=random +seed=7",
+                 "+test=random_dataid +seed=3", "+test=partial"]
   },
   "spec": "doc/interface.rst",
   "model": "model/hn_wdb_model.py",

@@ -1,0 +1,276 @@
+Hematite-WDB verification
+=========================
+
+The testbench ``hn_wdb_tb`` drives ``hn_wdb`` at its ports and checks every
+output in every cycle against a cycle model of the interface document
+(Hematite-WDB interface). Port models stand in for the mesh requesters, the
+memory controller and the register master. A scoreboard follows each write
+from its request to its flits, apart from the cycle model, so that a fault
+shows both as a wrong port value in a given cycle and as a wrong or missing
+write. The bench talks to the design through its ports alone and stands it
+once, as instance ``dut``.
+
+Structure
+---------
+
+================== ==============================================================
+Part               Function
+================== ==============================================================
+Cycle model        The rules of the interface document, stepped once a cycle with
+                   the inputs of that cycle. It predicts every ready and valid,
+                   every DBIDResp and flit field and every register read, and
+                   keeps the figures ``pick_gap`` and ``chain_gap``.
+Requester          Two REQ ports with a queue each, TxnIDs unique while in
+                   flight, random ``srcid``, ``ns``, ``memattr`` and ``qos``. The
+                   RSP ready of each port is held high or stalled at random.
+Data side          Sends the beats of each write after its DBIDResp, in one of
+                   three modes. Line mode gives each port a whole line, beat 0
+                   then beat 2, which is the lockstep pattern when both ports
+                   are busy. Random mode draws any beat of any owned line for
+                   either port. Script mode sends listed beats in given cycles.
+Memory model       Grants its credits after each core reset and returns one
+                   credit on each link in the cycle after each flit (at random
+                   later cycles in the random run), or holds them for the test.
+Register master    AXI4-Lite master on ``aclk``. It moves only at the start of an
+                   ``aclk`` cycle and starts a transaction after the previous
+                   response on that channel.
+Scoreboard         Matches each DBIDResp to the oldest legal request of its port
+                   and each flit to the write that holds its DBID.
+================== ==============================================================
+
+The bench sets its inputs and samples the outputs at the falling edge of
+``clk``, so both are the values that the next rising edge sees. Cycle *n* is
+the cycle that ends at rising edge *n*, counting from 0. ``aclk`` rises
+together with the even edges. The clock period is taken from ``+period_ns``
+and the default is 1.111 ns.
+
+Checks
+------
+
+Every run applies all of the checks below from the cycle in which the first
+reset has acted. A failed check prints ``BENCH ERROR`` with the cycle, and
+the run ends with ``BENCH FAIL``. A run stops after 20 errors, and a
+watchdog ends each run at a fixed cycle count.
+
+================================ ================================================
+Check                            Rule
+================================ ================================================
+Port values                      Every ready and valid, and the fields of every
+                                 valid DBIDResp, flit and register response, equal
+                                 the cycle model's in every cycle.
+Registered outputs               No output changes between a falling edge and
+                                 10 ps later, after the inputs have changed.
+Each write leaves once           Every legal write leaves exactly once with the
+                                 right TxnID, address, attributes, opcode, data,
+                                 byte enables and parity. An absent beat carries
+                                 data 0, byte enables 0 and parity all ones.
+Same-line order                  No write leaves while an older write to its line
+                                 is still outstanding.
+Credits                          No flit on a link without a credit granted by
+                                 the memory model.
+DBIDResp                         Only legal requests get one, in request order
+                                 on each port, with ``tgtid`` the request's
+                                 ``srcid``, ``srcid`` equal to ``NODEID.HN_ID``
+                                 and a DBID below ``ENTRIES`` held by no other
+                                 write.
+DBIDResp latency                 At most 4 cycles from the request's transfer to
+                                 the DBIDResp's transfer while the RSP port's
+                                 ready is high all along.
+Work-conserving release          In every cycle in which an entry is ready (both
+                                 beats written, older same-line writes picked,
+                                 ``REL_EN`` set, a credit on each link), a flit
+                                 leaves 3 cycles later, of the entry that round
+                                 robin gives.
+Drain                            At the end no write is outstanding and no entry
+                                 is allocated.
+================================ ================================================
+
+Runs
+----
+
+The runs are the ``plusargs`` entries of the bench in ``design.json``.
+
+================= ===============================================================
+Run               Contents
+================= ===============================================================
+``workload``      Full-line writes on both REQ ports into an empty buffer, then a
+                  steady window of 1,000 cycles with one line in and one out each
+                  cycle. Beats in the lockstep pattern, eight credits a link,
+                  credits returned the cycle after each flit, random data, some
+                  rewrites of the line just written.
+``idle``          Reset, register accesses, then 400 cycles in which no output
+                  may change (``scan_out`` aside) and both readies stay high.
+``chains``        40 writes to one line released together and released as their
+                  beats come youngest first, which must leave in 40 consecutive
+                  cycles. Interleaved chains of four lines. Every ordered pair of
+                  entries as a chain of two whose younger write's beats come
+                  first. A request to a line checked 2 cycles before to 2 cycles
+                  after the pick of an older write to that line.
+``banks``         Both ports on one bank group for eight cycles, then on the
+                  other. Ports on different groups and the lockstep pattern, with
+                  ``rxdat`` ready required high throughout. One port alone on one
+                  group. Random DataIDs against a backlog.
+``credits``       No credits, then credits on two links only, then the third.
+                  Two credits for six writes and single returns. Single writes
+                  from idle with one flit each. Credits returned while idle, read
+                  in ``STATUS``. Counters past 15. At 15, a returned credit added
+                  at the edge of a pick and one edge earlier.
+``errors``        Illegal requests on both ports. Beats with TxnID 40, 63 or bits
+                  11 to 6 set, DataID 1 and 3, for a free or a picked entry, for
+                  an absent beat. Copies 0, 1, 2 and 12 cycles after the first,
+                  and a copy one cycle behind every beat of all 40 entries on the
+                  other port. A parity error in each byte on each port. A legal
+                  beat with bad parity. Every ``ERR_STATUS`` bit, W1C one bit at
+                  a time and with ``wstrb`` 0, and an error checked at the edge of
+                  its clear, one edge before and one after.
+``registers``     Reset values of all registers, byte strobes, writes of 0 and
+                  of unlisted bits, read-only registers, SLVERR on six unmapped
+                  addresses, slow masters, a stalled RSP port, counters after a
+                  known load, ``CLR_COUNTERS`` with and without its strobe and
+                  during traffic, ``REQ_EN`` and ``REL_EN`` with their cycles.
+``core_reset``    ``rst_n`` low for 7 cycles in mid-traffic, with a register write
+                  whose effect falls on the first reset edge and a credit pulse at
+                  edge *f* + 2. A request in the first cycle after the reset and
+                  a register read in the first ``aclk`` cycle allowed. A second
+                  reset with the traffic stopped, and a reset in test mode.
+``axi_reset``     ``aresetn`` low in mid-traffic, with a write taken at edge
+                  *e* + 2 (it takes effect, with no response) and one a cycle
+                  later (not taken). A read in the first ``aclk`` cycle after the
+                  reset. A reset in test mode.
+``random``        Seeded traffic on every port for 60 phases of random length:
+                  request and beat rates, RSP stalls, partial and full writes with
+                  random offsets, a few illegal requests and parity errors,
+                  random credit returns, same-line collisions, ``REL_EN`` and
+                  ``REQ_EN`` toggled, register reads, junk on idle payloads.
+``random_dataid`` Full-line writes with a backlog, the beats of each port drawn
+                  with random DataIDs, and the intake measured over 1,000 cycles.
+``partial``       From idle, one write at a time: sizes 0 to 5 in each half and
+                  both Ptl opcodes, size 6 with all four opcodes, full writes
+                  with low address bits. Every entry once with each half absent.
+                  Scattered byte enables.
+================= ===============================================================
+
+Figures
+-------
+
+Each run prints ``dbid_latency`` and ``pick_gap``. The sign-off tool takes a
+figure from the ``workload`` run and also reports its smallest and largest
+value over all runs.
+
+================================== ===========================================================
+Figure                             Definition
+================================== ===========================================================
+``request_rate``                   Requests accepted per cycle over the first 16 cycles from
+                                   the first accepted request (``workload``).
+``ingress_gbps``, ``egress_gbps``  Bytes per ns over the steady window, 32 bytes a beat
+                                   accepted on the DAT ports or sent on the memory DAT links,
+                                   at the period of the run (``workload``).
+``window_from_ns``,                Start and end of that window.
+``window_to_ns``
+``dbid_latency``                   Largest number of cycles from a request's transfer to its
+                                   DBIDResp's transfer, over DBIDResps whose port had ready
+                                   high throughout. 2 when the queue is empty.
+``pick_gap``                       Largest number of cycles that one line spent ready, by the
+                                   release rules, without being picked. 0 means every line was
+                                   picked in the first cycle in which it was ready. Lines that
+                                   are ready together wait for each other, so only the
+                                   ``workload`` value is a target.
+``chain_gap``                      Largest number of cycles between the flits of a write and
+                                   of the next write to its line, when the later write's beats
+                                   were written by its predecessor's pick. 1 means it left in
+                                   the next cycle. Printed by runs that have such pairs.
+``random_dataid_lines_per_cycle``  Lines accepted per cycle with random DataIDs.
+================================== ===========================================================
+
+Measured on the RTL of this revision at 1.111 ns:
+
+================= ======================================================================
+Run               Figures
+================= ======================================================================
+``workload``      ``request_rate`` 2.00, ``ingress_gbps`` 57.6, ``egress_gbps`` 57.6,
+                  ``dbid_latency`` 2, ``pick_gap`` 0, ``chain_gap`` 1
+``random_dataid`` ``random_dataid_lines_per_cycle`` 0.786
+all runs          ``dbid_latency`` at most 3, ``pick_gap`` at most 39
+================= ======================================================================
+
+The twelve runs take 0.9 s of processor time together.
+
+Readings of the interface document
+----------------------------------
+
+The bench holds the design to these readings where the document allows more
+than one.
+
+* ``CTRL.REQ_EN`` counts as it stands after the write. A write that takes
+  effect at edge *W* lowers ``rxreqN_ready`` in the cycle that starts at *W*,
+  as the table of cases states, and picks stop in that same cycle for
+  ``REL_EN``.
+* A legal request is counted in ``REQ_COUNT`` at the end of its cycle R1, a
+  line in ``LINE_COUNT`` at the end of its pick cycle, and a beat in
+  ``BEAT_COUNT`` when it is written. Error bits are set at the end of the
+  cycle in which the request or beat is checked, and ``CREDIT_OVF`` at the
+  edge at which the credit would be added.
+* The parity check covers all 32 bytes of a beat, whatever its byte enables.
+* When a write response is taken at the edge at which ``awvalid`` and
+  ``wvalid`` are seen, ``awready`` may rise in the next ``aclk`` cycle or one
+  cycle later, and the same holds for reads. The register master never
+  starts a transaction in that case, so the bench does not depend on it.
+* In test mode, state is reset at every edge that samples the reset pin low
+  and readies and valids are low from the cycle after such an edge.
+* With credits returned in the cycle after each flit, a credit is used again
+  six cycles after its pick, not five, so six credits on each link sustain
+  one line a cycle. The ``workload`` run gives eight. With five the same run
+  measures 48.0 GB/s.
+
+Port trace
+----------
+
+With ``+trace`` the bench also prints, before the first clock edge,
+``TRACE_PORTS`` followed by ``name:width`` for every port except ``clk`` and
+``aclk``, and at each rising edge ``TRACE`` with the cycle and each port's
+value as the edge sees it, in lower-case hex padded to the port's width.
+The order is ``rst_n aresetn scan_en test_mode scan_in scan_out``, then the
+REQ, DAT and RSP ports 0 and 1, the memory links and the register slave, in
+the order of the port tables of the interface document. Without ``+trace``
+nothing of this is printed.
+
+Four-state run
+--------------
+
+``tests/fourstate/run.sh`` simulates the RTL under Icarus Verilog
+(``-g2012``) with the kit's Verilog model of the clock-gate cell and the
+project's macro model. It resets the block, grants credits, writes and reads
+registers, sends four full-line writes, two partial writes, an illegal
+request, a copied beat and a beat with DataID 1. From cycle 12 to the end
+it reports any X or Z on a ready or valid, on ``awready``, ``wready``,
+``arready``, ``bvalid`` or ``rvalid``, and on the fields of a DBIDResp, flit
+or register response whose valid is high. The script exits with 1 and prints
+``FOURSTATE FAIL`` on an unknown value, a build failure or a run without a
+verdict.
+
+The check was seen to fail on a bad input. A wrapper that drives
+``txrsp0_valid`` from a register without a reset gave unknown values from
+cycle 12 on, and the script exited with 1.
+
+Icarus builds the RTL without change. It declines the timing checks of some
+of the kit's sequential cells with a "sorry" message, which the script
+ignores. ``$isunknown`` of a concatenation returns 1 for known values in
+Icarus 13, so the bench tests each group with a reduction instead.
+
+Not checked
+-----------
+
+* Payload fields while their valid is low, beyond the 400 quiet cycles of
+  the ``idle`` run. The document does not say what they hold.
+* ``scan_out``, which follows the scan chains after scan insertion, and
+  ``scan_en`` high, which shifts them.
+* Register accesses at unaligned addresses.
+* A change of ``NODEID`` while a DBIDResp or flit is waiting. The document
+  does not say which value such a response or flit carries.
+* A new register transaction started while the response of the previous
+  one on its channel is still waiting.
+* Counter wrap past 2\ :sup:`32`.
+* Clock periods other than the one each run is given, and ``aclk`` edges on
+  odd ``clk`` edges.
+
+Known misses are listed in ``tb/pending``. The list is empty.
