@@ -195,7 +195,8 @@ REQ ``ready``
    ``rxreqN_ready`` is high in cycle C+1 when all of these hold, evaluated
    at the end of cycle C:
 
-   * ``CTRL.REQ_EN`` is 1 and the core is not in reset (see Resets);
+   * ``CTRL.REQ_EN`` is 1, counting a write that takes effect at the end
+     of cycle C, and the core is not in reset (see Resets);
    * *free* - *pending* is at least N+1, where *free* is the number of
      entries that will be free in cycle C+1 and *pending* is the number of
      requests transferred in cycle C (legal or not);
@@ -372,6 +373,16 @@ Register timing
    register's value in the ``clk`` cycle that ends at E, and ``rvalid`` is
    high from E until ``rready`` is seen. A read transferred at E sees
    every write that took effect before E.
+
+   A response counts as waiting up to and including the edge at which
+   ``bready`` or ``rready`` is seen with it, so the next address ready of
+   that channel rises one ``aclk`` cycle after that edge at the earliest.
+   Registers are decoded from ``addr[7:2]``, and the byte offset is
+   ignored. The address, write data and strobes are taken as they stand
+   in the cycle in which the ready is high, which AXI requires to be
+   stable while ``valid`` is high. In ``CTRL``, ``REQ_EN``, ``REL_EN`` and
+   the ``ERR_STATUS`` clear follow ``wstrb[0]``, and ``CLR_COUNTERS``
+   follows ``wstrb[1]``.
 
 Resets
 ------

@@ -124,14 +124,14 @@ and one read port, bit write mask, 8.36 by 28 um, all pins on the west
 edge on M4). Bank group 0 holds DataID 0 and group 1 holds DataID 2. Each
 group has four data macros, one for each 64-bit lane of the beat, and a
 fifth for the 32 byte enables and 32 parity bits. Two attribute macros
-hold the request fields that the memory-side REQ needs (opcode class,
-``addr[5:0]``, size, ns, memattr and qos, 25 bits), one written by each REQ
+hold the request fields that the memory-side REQ needs (the memory-side
+opcode, ``addr[5:0]``, size, ns, memattr and qos, 25 bits), one written by each REQ
 port. Every macro is addressed by entry index. Data macros are written
 whole, with the mask at all ones, so a byte lane never holds an earlier
 line's data.
 
 The kit's Verilog model of this macro has other ports than its LEF and
-Liberty, so the project supplies its own (``rtl/fakeregfile_64x64.sv``):
+Liberty, so the project supplies its own (``sim/fakeregfile_64x64.sv``):
 a write at a rising ``wclk`` edge with ``wen_in`` high stores
 ``wdata_in`` under ``wmask_in``, and a read at a rising ``rclk`` edge with
 ``ren_in`` high loads ``rdata_out`` from ``raddr_in``. The Liberty has only
@@ -196,7 +196,10 @@ attribute       attribute macros' clocks                       a request in R2, 
 =============== ============================================== ==============================
 
 These enables come from registers, so they are early enough for a gate
-near the root. The pick register, the round-robin pointer, the entry
+near the root. A beat in D1 is the captured ``valid`` bit itself, before
+the legality check, so the branch also opens for an illegal beat. The
+attribute write's valid bit stays on the free-running clock, so it falls
+after R2 with the gate closed. The pick register, the round-robin pointer, the entry
 state and the credit counters are not behind a root gate, because they
 change in cycles that no registered enable predicts. The port capture
 registers sit behind leaf gates enabled by the port's ``valid`` and
