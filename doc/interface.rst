@@ -24,7 +24,10 @@ document count from the cycle in which a transfer takes place. A
 ``valid``, and change the payload, in any cycle; only the values at the
 transfer edge count. Every ``ready`` and every ``valid`` driven by the
 block comes from a register, so neither depends on an input in the same
-cycle.
+cycle. While a ``valid`` driven by the block is low, the other outputs of
+its interface hold the values of the last transfer or flit, or zero after
+reset. The node-ID fields (``txrspN_srcid``, ``mc_req_srcid`` and
+``mc_req_tgtid``) are the exception: they show ``NODEID`` at all times.
 
 The memory side uses CHI link credits instead of ``ready``. A flit is sent
 by holding ``valid`` high for one cycle, and the block sends a flit only
