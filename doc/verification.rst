@@ -100,12 +100,13 @@ Run               Contents
                   rewrites of the line just written.
 ``idle``          Reset, register accesses, then 400 cycles in which no output
                   may change (``scan_out`` aside) and both readies stay high.
-``chains``        40 writes to one line released together and released as their
-                  beats come youngest first, which must leave in 40 consecutive
-                  cycles. Interleaved chains of four lines. Every ordered pair of
-                  entries as a chain of two whose younger write's beats come
-                  first. A request to a line checked 2 cycles before to 2 cycles
-                  after the pick of an older write to that line.
+``chains``        40 writes to one line, released together by ``REL_EN``, and
+                  again with ``REL_EN`` set and the youngest write's beats first.
+                  Each time they must leave in 40 consecutive cycles. Interleaved
+                  chains of four lines. Every ordered pair of entries as a chain
+                  of two whose younger write's beats come first. A request to a
+                  line checked 2 cycles before to 2 cycles after the pick of an
+                  older write to that line.
 ``banks``         Both ports on one bank group for eight cycles, then on the
                   other. Ports on different groups and the lockstep pattern, with
                   ``rxdat`` ready required high throughout. One port alone on one
@@ -116,8 +117,8 @@ Run               Contents
                   in ``STATUS``. Counters past 15. At 15, a returned credit added
                   at the edge of a pick and one edge earlier.
 ``errors``        Illegal requests on both ports. Beats with TxnID 40, 63 or bits
-                  11 to 6 set, DataID 1 and 3, for a free or a picked entry, for
-                  an absent beat. Copies 0, 1, 2 and 12 cycles after the first,
+                  11 to 6 set, DataID 1 and 3, for a free entry (also one whose
+                  write has just left), for an absent beat. Copies 0, 1, 2 and 12 cycles after the first,
                   and a copy one cycle behind every beat of all 40 entries on the
                   other port. A parity error in each byte on each port. A legal
                   beat with bad parity. Every ``ERR_STATUS`` bit, W1C one bit at
@@ -182,7 +183,10 @@ Figure                             Definition
 ``random_dataid_lines_per_cycle``  Lines accepted per cycle with random DataIDs.
 ================================== ===========================================================
 
-Measured on the RTL of this revision at 1.111 ns:
+Results
+-------
+
+The figures below were measured on the RTL of this revision at 1.111 ns.
 
 ================= ======================================================================
 Run               Figures
@@ -193,7 +197,14 @@ Run               Figures
 all runs          ``dbid_latency`` at most 3, ``pick_gap`` at most 39
 ================= ======================================================================
 
-The twelve runs take 0.9 s of processor time together.
+The twelve runs take 1.7 s of processor time together in the sign-off
+build. Together they reach every line and branch of the RTL in the sign-off
+coverage check. The sign-off mutation check caught 29 of the 30 mutants
+drawn over all modules and 19 of the 20 in control logic in its default
+draw, and 28 and 19 in draw 5. The survivors change a flit field while its
+valid is low, bit 28 of ``LINE_COUNT``, the RSP queue's pop count during
+reset, an attribute macro's write address while it does not write, and a
+read handshake that a master keeping to AXI cannot reach.
 
 Readings of the interface document
 ----------------------------------
