@@ -1,0 +1,81 @@
+DESIGN := hn_wdb
+BUILD := build/$(DESIGN)
+export BUILD
+THREADS ?= 4
+export THREADS
+export QT_QPA_PLATFORM := offscreen
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES := $(RTL)
+
+YOSYS := yosys -q -l
+OPENROAD := openroad -exit -no_init -threads $(THREADS) -log
+CHECK := python3 scripts/check_floorplan.py
+
+LIB := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl
+SETUP := flow/$(DESIGN)/setup.tcl
+SDC := constraints/func.sdc
+
+SYNTH_IN := $(RTL) $(SETUP) flow/lib/kit.tcl flow/$(DESIGN)/synth.tcl flow/$(DESIGN)/abc.script
+FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/pdn.tcl
+GLOBAL_IN := $(BUILD)/floorplan/floorplan.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/global_place.tcl
+PLACE_IN := $(BUILD)/place/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/place.tcl
+
+.PHONY: all synth floorplan global place ci ci-flow check-floorplan power-sources early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stage reruns when the content of its inputs changes. Its stamp holds
+# their hashes and is rewritten only when one of them differs.
+%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_IN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/inputs.sha: STAMP_IN = $(SYNTH_IN)
+$(BUILD)/floorplan/inputs.sha: STAMP_IN = $(FLOORPLAN_IN)
+$(BUILD)/place/global.sha: STAMP_IN = $(GLOBAL_IN)
+$(BUILD)/place/inputs.sha: STAMP_IN = $(PLACE_IN)
+
+$(BUILD)/place/global.sha: FORCE | $(BUILD)/floorplan/floorplan.odb
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_IN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth: $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(YOSYS) $(BUILD)/synth/yosys.log -c flow/$(DESIGN)/synth.tcl
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+$(BUILD)/floorplan/inputs.sha: | $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
+	$(OPENROAD) $(BUILD)/floorplan/openroad.log flow/$(DESIGN)/floorplan.tcl
+
+global: $(BUILD)/place/global.odb
+$(BUILD)/place/global.odb: $(BUILD)/place/global.sha
+	$(OPENROAD) $(BUILD)/place/global.log flow/$(DESIGN)/global_place.tcl
+
+place: $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/place/inputs.sha: | $(BUILD)/place/global.odb
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	$(OPENROAD) $(BUILD)/place/openroad.log flow/$(DESIGN)/place.tcl
+
+# CI: through global placement, then the flow's own checks
+ci-flow: $(BUILD)/place/global.odb
+	$(OPENROAD) $(BUILD)/place/checks.log flow/$(DESIGN)/checks.tcl
+	$(CHECK) $(BUILD)/place/global.odb
+
+ci: ci-flow
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	$(CHECK) $<
+
+power-sources: $(BUILD)/floorplan/floorplan.odb
+	openroad -python -exit flow/$(DESIGN)/power_sources.py $< signoff/$(DESIGN).toml
+
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place

@@ -1,0 +1,82 @@
+# times in ps, capacitances in fF
+
+# clocks
+# aclk is divided from clk outside the block, so both are timed as one
+# synchronous pair with rising edges at 0
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name aclk -period 2222 [get_ports aclk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macro has only a typical view, so it gets twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# functional mode: scan shift off
+set_case_analysis 0 [get_ports scan_en]
+# functional mode: reset synchronizers in the path, test bypass off
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+# every port meets a neighbour's port buffer within a few um, so each input
+# is driven by a BUFx4 and each output sees its input pin and 20 um of wire
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set registers [at_mean_arrival aclk]
+
+# mesh REQ, DAT and RSP
+set mesh_in [get_ports -filter "direction == input" {rxreq* rxdat* txrsp*_ready}]
+set mesh_out [get_ports -filter "direction == output" {rxreq*_ready rxdat*_ready txrsp*}]
+set_input_delay {*}$core -max 450 $mesh_in
+set_input_delay {*}$core -min 0 $mesh_in
+set_output_delay {*}$core -max 500 $mesh_out
+set_output_delay {*}$core -min 0 $mesh_out
+
+# memory side
+set mc_in [get_ports mc_*_lcrdv]
+set mc_out [get_ports -filter "direction == output" mc_*]
+set_input_delay {*}$core -max 610 $mc_in
+set_input_delay {*}$core -min 0 $mc_in
+set_output_delay {*}$core -max 550 $mc_out
+set_output_delay {*}$core -min 0 $mc_out
+
+# register slave
+set axi_in [get_ports -filter "direction == input" s_axi_*]
+set axi_out [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$registers -max 1100 $axi_in
+set_input_delay {*}$registers -min 0 $axi_in
+set_output_delay {*}$registers -max 1100 $axi_out
+set_output_delay {*}$registers -min 0 $axi_out
+
+# test ports, quiet in this mode
+set test_in [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max 555 $test_in
+set_input_delay {*}$core -min 0 $test_in
+set_output_delay {*}$core -max 555 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# resets
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$registers 0 [get_ports aresetn]
+
+# rst_n is asserted asynchronously and reaches only the first stage of its
+# two-register synchronizer, so its setup is bounded to keep that stage near
+# the pin and its hold is not checked
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# aresetn likewise, into its synchronizer in the aclk domain
+set_max_delay 500 -ignore_clock_latency -from [get_ports aresetn]
+set_false_path -hold -from [get_ports aresetn]

@@ -1,0 +1,32 @@
+source flow/hn_wdb/setup.tcl
+source flow/lib/stage.tcl
+
+set out $build/place
+
+open_stage $out/global.odb constraints/func.sdc
+apply_dont_use [concat $dont_use $place_dont_use]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# electrical repair
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+global_connect
+report_design_area
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_db $out/$design.odb
+write_verilog $out/$design.v
+report_stage $out place
+set density [region_density [control_column]]
+puts [format "control column density %.1f%%" [expr {100 * $density}]]
+set handle [open $out/place.txt a]
+puts $handle [format "control column density %.1f%%" [expr {100 * $density}]]
+close $handle
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/*} false} -display_option {{Heat Maps/Placement Density} true} \
+  $out/$design.png

@@ -1,0 +1,65 @@
+set design hn_wdb
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/hn_wdb"}]
+
+# libraries
+# flops and clock buffers come from the first flavour; SLVT is held back
+# for repair so that it stays a small share of the cells
+set flavours {L R}
+set repair_flavours {L R SL}
+set macro fakeregfile_64x64
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*}
+set synth_dont_use [concat $dont_use {SDF* ICG*}]
+
+# synthesis
+set clock_period 1111
+set gate_min_flops 8
+
+# floorplan
+set utilization 0.52
+set utilization_max 0.60
+set control_density_max 0.55
+set aspect 1.4
+set core_margin 2.16
+set halo 1.0
+set channel 14.0
+set west_strip 14.0
+set macro_gap 2.0
+set control_width_min 60.0
+
+# pins
+set pin_layer_ns M5
+set pin_layer_w M4
+set pin_length 0.3
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set top_width 1.6
+set top_pitch 8.0
+set bump_pitch 30.0
+set bump_size 16.0
+
+# routing
+set top_signal_layer M7
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# scan
+set async_inputs {rst_n aresetn}
+set chains 16
+set chain_max 500
+set scan_flop SDFH
+
+# placement
+set place_density 0.55
+set place_dont_use {*_ASAP7_75t_SL}

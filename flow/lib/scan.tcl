@@ -1,0 +1,243 @@
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_master {master} {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size tag]} { return NULL }
+  return [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$tag]
+}
+
+# each DFFHQN becomes the SDFH of its size and flavour under the same name;
+# scan_replace crashes on this kit
+proc scan_replace_flops {enable} {
+  set block [ord::get_db_block]
+  set enable_net [port_net $enable]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [scan_master [$inst getMaster]]
+    if {$master eq "NULL"} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
+    }
+    [$flop findITerm SE] connect $enable_net
+    incr count
+  }
+  return $count
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc is_tie {iterm} {
+  return [string match TIE* [[[$iterm getInst] getMaster] getName]]
+}
+
+# synthesis ties the test enable of its own clock gates low; every gate
+# must be open in shift, so those join scan_en
+proc open_gates_in_shift {enable} {
+  set enable_net [port_net $enable]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![is_tie $driver]} continue
+    }
+    $pin disconnect
+    $pin connect $enable_net
+    incr count
+  }
+  return $count
+}
+
+# the port whose clock reaches this flop, through clock gates and buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set cell [$driver getInst]
+    set name [[$cell getMaster] getName]
+    if {[string match ICG* $name]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [string match $::scan_flop* [[$inst getMaster] getName]]
+}
+
+# flops whose D pin the net reaches, through buffers and inverters
+proc flops_fed_by {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# first and second stages of the synchronizers of the asynchronous inputs
+proc synchronizer_pairs {ports} {
+  set pairs {}
+  foreach port $ports {
+    foreach first [flops_fed_by [port_net $port]] {
+      set second [flops_fed_by [[$first findITerm QN] getNet]]
+      if {[llength $second] != 1} { error "[$first getName]: expected one second stage, found [llength $second]" }
+      dict set pairs [$first getName] [lindex $second 0]
+    }
+  }
+  return $pairs
+}
+
+proc location {inst} {
+  return [$inst getLocation]
+}
+
+# a band is walked east along its upper half and back west along its lower
+# half, so that each chain starts and ends near the scan pins on the west edge
+proc serpentine {flops} {
+  set ranked {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    lappend ranked [list $inst $x $y]
+  }
+  set ranked [lsort -integer -decreasing -index 2 $ranked]
+  set half [expr {([llength $ranked] + 1) / 2}]
+  set upper [lsort -integer -increasing -index 1 [lrange $ranked 0 [expr {$half - 1}]]]
+  set lower [lsort -integer -decreasing -index 1 [lrange $ranked $half end]]
+  set order {}
+  foreach item [concat $upper $lower] { lappend order [lindex $item 0] }
+  return $order
+}
+
+proc bands {flops count} {
+  set ranked {}
+  foreach inst $flops {
+    lappend ranked [list $inst [lindex [location $inst] 1]]
+  }
+  set ranked [lsort -integer -decreasing -index 1 $ranked]
+  set total [llength $ranked]
+  set result {}
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    set members {}
+    foreach item [lrange $ranked $first $last] { lappend members [lindex $item 0] }
+    lappend result $members
+  }
+  return $result
+}
+
+proc stitch {chain index} {
+  set net [port_net scan_in\[$index\]]
+  foreach inst $chain {
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  set bterm [[ord::get_db_block] findBTerm scan_out\[$index\]]
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {$old ne "NULL"} { remove_unloaded $old }
+  $bterm connect $net
+}
+
+# the tie and buffer that held a scan output low in the RTL
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set driver [driver_of $net]
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs { remove_unloaded $input }
+}
+
+# the aclk flops take the last chain; a synchronizer's second stage follows
+# its first, so that no chain ends on a first stage and a first stage feeds
+# only its partner
+proc scan_stitch {clocks async_ports count limit file} {
+  lassign $clocks core registers
+  set pairs [synchronizer_pairs $async_ports]
+  set seconds {}
+  dict for {first second} $pairs { lappend seconds [$second getName] }
+
+  set domains [dict create $core {} $registers {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    if {[$inst getName] in $seconds} continue
+    set root [clock_root $inst]
+    if {![dict exists $domains $root]} { error "[$inst getName]: clock root '$root' is neither $core nor $registers" }
+    dict lappend domains $root $inst
+  }
+
+  set chains [bands [dict get $domains $core] [expr {$count - 1}]]
+  lappend chains [dict get $domains $registers]
+
+  set handle [open $file w]
+  set index 0
+  set lengths {}
+  foreach members $chains {
+    set chain {}
+    foreach inst [serpentine $members] {
+      lappend chain $inst
+      if {[dict exists $pairs [$inst getName]]} { lappend chain [dict get $pairs [$inst getName]] }
+    }
+    if {[llength $chain] > $limit} { puts "WARNING: chain $index has [llength $chain] flops, more than $limit" }
+    stitch $chain $index
+    puts $handle "chain $index [llength $chain] [clock_root [lindex $chain 0]]"
+    lappend lengths [llength $chain]
+    incr index
+  }
+  close $handle
+  return $lengths
+}

@@ -1,0 +1,158 @@
+source flow/lib/kit.tcl
+
+proc read_kit {flavours} {
+  suppress_message STA 1212
+  foreach file [kit_lefs $flavours] { read_lef $file }
+  foreach file [kit_libs SS $flavours] { read_liberty $file }
+  read_liberty [macro_lib]
+}
+
+proc set_parasitics {} {
+  source $::platform/setRC.tcl
+  # the platform leaves the top two layers without resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# a get_* command that matches nothing only warns in OpenSTA; here it stops
+# the stage, so that no constraint drops out unseen
+proc strict_queries {} {
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    if {[info commands ::loose_$command] ne ""} continue
+    rename ::$command ::loose_$command
+    proc ::$command {args} [format {
+      set found [::loose_%1$s {*}$args]
+      if {![llength $found]} { error "%1$s $args matches nothing" }
+      return $found
+    } $command]
+  }
+}
+
+proc read_constraints {sdc} {
+  strict_queries
+  read_sdc $sdc
+}
+
+proc open_stage {odb sdc} {
+  read_kit $::repair_flavours
+  read_db $odb
+  read_constraints $sdc
+  set_parasitics
+}
+
+proc apply_dont_use {patterns} {
+  foreach pattern $patterns {
+    set cells [loose_get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} { set_dont_use $cells }
+  }
+}
+
+proc instance_counts {} {
+  set counts [dict create all 0 taps 0 macros 0 flops 0 buffers 0]
+  set area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    dict incr counts all
+    if {[$master isBlock]} {
+      dict incr counts macros
+      set macro_area [expr {$macro_area + $size}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      dict incr counts taps
+      set tap_area [expr {$tap_area + $size}]
+    } else {
+      set area [expr {$area + $size}]
+      if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} { dict incr counts flops }
+      if {[regexp {^(BUF|HB)} [$master getName]]} { dict incr counts buffers }
+    }
+  }
+  dict set counts cell_area $area
+  dict set counts tap_area $tap_area
+  dict set counts macro_area $macro_area
+  return $counts
+}
+
+proc core_area {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[$core dx] * [$core dy] / 1e6}]
+}
+
+proc flavour_counts {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> tag]} {
+      dict incr counts $tag
+    }
+  }
+  return $counts
+}
+
+proc report_stage {folder name} {
+  set counts [instance_counts]
+  set used [expr {[dict get $counts cell_area] + [dict get $counts tap_area] + [dict get $counts macro_area]}]
+  set lines {}
+  lappend lines "stage $name"
+  lappend lines [format "instances %d (flops %d, buffers %d, taps %d, macros %d)" \
+    [dict get $counts all] [dict get $counts flops] [dict get $counts buffers] \
+    [dict get $counts taps] [dict get $counts macros]]
+  lappend lines [format "cell area %.1f um2, utilization %.1f%%" \
+    [dict get $counts cell_area] [expr {100.0 * $used / [core_area]}]]
+  set flavours [flavour_counts]
+  set total [tcl::mathop::+ {*}[dict values $flavours]]
+  lappend lines [format "flavours LVT %d, RVT %d, SLVT %d (%.1f%%)" \
+    [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
+    [expr {100.0 * [dict get $flavours SL] / max($total, 1)}]]
+  lappend lines [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  set text [join $lines \n]
+  puts $text
+  set handle [open $folder/$name.txt w]
+  puts $handle $text
+  close $handle
+  report_checks -path_delay max -group_path_count 50 -format end > $folder/$name.endpoints.txt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $folder/$name.paths.txt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $folder/$name.hold.txt
+}
+
+# between the slice-1 and slice-2 macro columns
+proc control_column {} {
+  set edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict set edges [$box xMin] [$box xMax]
+  }
+  set columns [lsort -integer [dict keys $edges]]
+  set core [[ord::get_db_block] getCoreArea]
+  set left [dict get $edges [lindex $columns 1]]
+  set right [lindex $columns 2]
+  foreach x [lrange $columns 2 end] {
+    if {$x > $left + 20000} { set right $x; break }
+  }
+  return [list $left [$core yMin] $right [$core yMax]]
+}
+
+# cells and taps over the free area of a region, by cell centre
+proc region_density {region} {
+  lassign $region left bottom right top
+  set used 0.0
+  set blocked 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      set dx [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+      set dy [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+      if {$dx > 0 && $dy > 0} { set blocked [expr {$blocked + double($dx) * $dy}] }
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+    }
+  }
+  set area [expr {double($right - $left) * ($top - $bottom) - $blocked}]
+  return [expr {$used / $area}]
+}
