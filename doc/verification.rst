@@ -32,8 +32,9 @@ Memory model       Grants its credits after each core reset and returns one
                    credit on each link in the cycle after each flit (at random
                    later cycles in the random run), or holds them for the test.
 Register master    AXI4-Lite master on ``aclk``. It moves only at the start of an
-                   ``aclk`` cycle and starts a transaction after the previous
-                   response on that channel.
+                   ``aclk`` cycle and starts a transaction once the previous
+                   response on that channel is taken, or earlier where a test
+                   asks for it.
 Scoreboard         Matches each DBIDResp to the oldest legal request of its port
                    and each flit to the write that holds its DBID.
 ================== ==============================================================
@@ -58,6 +59,10 @@ Check                            Rule
 Port values                      Every ready and valid, and the fields of every
                                  valid DBIDResp, flit and register response, equal
                                  the cycle model's in every cycle.
+Held outputs                     While a valid is low, the other outputs of its
+                                 interface hold the last transfer or flit, or zero
+                                 after reset. The node-ID fields show ``NODEID``
+                                 in every cycle.
 Registered outputs               No output changes between a falling edge and
                                  10 ps later, after the inputs have changed.
 Each write leaves once           Every legal write leaves exactly once with the
@@ -126,9 +131,11 @@ Run               Contents
                   its clear, one edge before and one after.
 ``registers``     Reset values of all registers, byte strobes, writes of 0 and
                   of unlisted bits, read-only registers, SLVERR on six unmapped
-                  addresses, slow masters, a stalled RSP port, counters after a
-                  known load, ``CLR_COUNTERS`` with and without its strobe and
-                  during traffic, ``REQ_EN`` and ``REL_EN`` with their cycles.
+                  addresses, byte offsets, slow masters, a transaction presented
+                  while the previous response waits, a stalled RSP port,
+                  counters after a known load, ``CLR_COUNTERS`` with and without
+                  its strobe and during traffic, ``REQ_EN`` and ``REL_EN`` with
+                  their cycles.
 ``core_reset``    ``rst_n`` low for 7 cycles in mid-traffic, with a register write
                   whose effect falls on the first reset edge and a credit pulse at
                   edge *f* + 2. A request in the first cycle after the reset and
@@ -142,7 +149,8 @@ Run               Contents
                   request and beat rates, RSP stalls, partial and full writes with
                   random offsets, a few illegal requests and parity errors,
                   random credit returns, same-line collisions, ``REL_EN`` and
-                  ``REQ_EN`` toggled, register reads, junk on idle payloads.
+                  ``REQ_EN`` toggled, ``NODEID`` rewritten, register reads at any
+                  byte address, junk on idle input payloads.
 ``random_dataid`` Full-line writes with a backlog, the beats of each port drawn
                   with random DataIDs, and the intake measured over 1,000 cycles.
 ``partial``       From idle, one write at a time: sizes 0 to 5 in each half and
@@ -199,39 +207,37 @@ all runs          ``dbid_latency`` at most 3, ``pick_gap`` at most 39
 
 The twelve runs take 1.7 s of processor time together in the sign-off
 build. Together they reach every line and branch of the RTL in the sign-off
-coverage check. The sign-off mutation check caught 29 of the 30 mutants
-drawn over all modules and 19 of the 20 in control logic in its default
-draw, and 28 and 19 in draw 5. The survivors change a flit field while its
-valid is low, bit 28 of ``LINE_COUNT``, the RSP queue's pop count during
-reset, an attribute macro's write address while it does not write, and a
-read handshake that a master keeping to AXI cannot reach.
+coverage check. The sign-off mutation check caught all 30 mutants drawn
+over all modules and 19 of the 20 in control logic in its default draw, and
+28 and 19 in draw 5. The survivors change bit 28 of ``LINE_COUNT``, the RSP
+queue's pop count during reset, an attribute macro's write address while it
+does not write, and a read handshake that a master keeping to AXI cannot
+reach.
 
 Readings of the interface document
 ----------------------------------
 
-The bench holds the design to these readings where the document allows more
-than one.
+The bench holds the design to these readings where the document leaves a
+choice open.
 
-* ``CTRL.REQ_EN`` counts as it stands after the write. A write that takes
-  effect at edge *W* lowers ``rxreqN_ready`` in the cycle that starts at *W*,
-  as the table of cases states, and picks stop in that same cycle for
-  ``REL_EN``.
 * A legal request is counted in ``REQ_COUNT`` at the end of its cycle R1, a
   line in ``LINE_COUNT`` at the end of its pick cycle, and a beat in
   ``BEAT_COUNT`` when it is written. Error bits are set at the end of the
   cycle in which the request or beat is checked, and ``CREDIT_OVF`` at the
   edge at which the credit would be added.
 * The parity check covers all 32 bytes of a beat, whatever its byte enables.
-* When a write response is taken at the edge at which ``awvalid`` and
-  ``wvalid`` are seen, ``awready`` may rise in the next ``aclk`` cycle or one
-  cycle later, and the same holds for reads. The register master never
-  starts a transaction in that case, so the bench does not depend on it.
 * In test mode, state is reset at every edge that samples the reset pin low
   and readies and valids are low from the cycle after such an edge.
-* With credits returned in the cycle after each flit, a credit is used again
-  six cycles after its pick, not five, so six credits on each link sustain
-  one line a cycle. The ``workload`` run gives eight. With five the same run
-  measures 48.0 GB/s.
+* Held outputs are not checked from the cycle after edge *e* + 2 of a reset
+  to edge *f* + 2, where the document does not say whether a suppressed flit
+  or DBIDResp reaches them.
+
+The Credits rule of the interface document (Hematite-WDB interface,
+Release) states that five credits on each link sustain one line a cycle.
+With credits returned in the cycle after each flit, its timing rules give a
+credit back to the picker six cycles after the pick that took it, so six
+credits are needed. The ``workload`` run gives eight, and measures
+48.0 GB/s when given five.
 
 Port trace
 ----------
@@ -271,15 +277,9 @@ Icarus 13, so the bench tests each group with a reduction instead.
 Not checked
 -----------
 
-* Payload fields while their valid is low, beyond the 400 quiet cycles of
-  the ``idle`` run. The document does not say what they hold.
+* Held outputs inside the reset windows, as stated above.
 * ``scan_out``, which follows the scan chains after scan insertion, and
   ``scan_en`` high, which shifts them.
-* Register accesses at unaligned addresses.
-* A change of ``NODEID`` while a DBIDResp or flit is waiting. The document
-  does not say which value such a response or flit carries.
-* A new register transaction started while the response of the previous
-  one on its channel is still waiting.
 * Counter wrap past 2\ :sup:`32`.
 * Clock periods other than the one each run is given, and ``aclk`` edges on
   odd ``clk`` edges.
