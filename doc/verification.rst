@@ -205,9 +205,10 @@ Run               Figures
 all runs          ``dbid_latency`` at most 3, ``pick_gap`` at most 39
 ================= ======================================================================
 
-The twelve runs take 1.7 s of processor time together in the sign-off
-build. Together they reach every line and branch of the RTL in the sign-off
-coverage check. The sign-off mutation check caught all 30 mutants drawn
+The twelve runs take about 2 s of processor time together in the sign-off
+build, and pass on the synthesised netlist from three random starts and from
+all ones. Together they reach every line and branch of the RTL in the
+sign-off coverage check. The sign-off mutation check caught all 30 mutants drawn
 over all modules and 19 of the 20 in control logic in its default draw, and
 28 and 19 in draw 5. The survivors change bit 28 of ``LINE_COUNT``, the RSP
 queue's pop count during reset, an attribute macro's write address while it
