@@ -82,7 +82,7 @@ module fourstate_tb;
     end
   endtask
 
-  // any X or Z bit makes the reduction unknown; Icarus 13 misreports $isunknown of a concatenation
+  // any X or Z bit makes the reduction unknown. Icarus 13 misreports $isunknown of a concatenation.
   function unknown(input [511:0] value);
     unknown = (^value) === 1'bx;
   endfunction
