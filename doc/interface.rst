@@ -300,7 +300,7 @@ Credits
    ``lcrdv`` at the same edge cancel.
 
 With credits returned in the cycle after each flit, the round trip from a
-pick to the reuse of its credit is five cycles, so five credits on each
+pick to the reuse of its credit is six cycles, so six credits on each
 link sustain one line a cycle.
 
 Where requests meet
@@ -360,7 +360,11 @@ Bits    Field              Reset Function
 [8]     ``CLR_COUNTERS``   0     writing 1 clears the three counters; reads 0
 ======= ================== ===== =====================================================
 
-The counters are 32 bits and wrap. ``CREDIT_RESERVE`` is reserved for the
+The counters are 32 bits and wrap. ``REQ_COUNT`` counts at the end of R1
+and ``BEAT_COUNT`` at the end of D2. An error bit is set at the end of the
+cycle in which its request or beat is checked (R1 or D1), and
+``CREDIT_OVF`` at the edge at which the credit would have been added.
+Parity is checked on all 32 bytes of a beat, whatever its byte enables. ``CREDIT_RESERVE`` is reserved for the
 revision in which the credit term compares each DAT link's counter with it.
 Software for this revision writes it only with 1.
 
@@ -405,6 +409,9 @@ Core reset
    *f* be the first edge at which ``rst_n`` is sampled high again. The
    core's last reset edge is *f* + 2, and its ports can be high from the
    cycle after edge *f* + 2, which is the first cycle after the core reset.
+
+   From edge *e* + 2 to the end of the reset, the outputs that hold their
+   value while ``valid`` is low may change.
 
    A core reset loses every write in flight and every credit. Requesters
    must not send beats for DBIDs given before the reset. The memory-side
