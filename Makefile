@@ -1,8 +1,7 @@
 DESIGN := hn_wdb
 BUILD := build/$(DESIGN)
-export BUILD
 THREADS ?= 4
-export THREADS
+export BUILD THREADS
 export QT_QPA_PLATFORM := offscreen
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -17,7 +16,8 @@ SETUP := flow/$(DESIGN)/setup.tcl
 SDC := constraints/func.sdc
 
 SYNTH_IN := $(RTL) $(SETUP) flow/lib/kit.tcl flow/$(DESIGN)/synth.tcl flow/$(DESIGN)/abc.script
-FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/pdn.tcl
+FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(SETUP) $(LIB) $(SDC) \
+	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/pdn.tcl
 GLOBAL_IN := $(BUILD)/floorplan/floorplan.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/global_place.tcl
 PLACE_IN := $(BUILD)/place/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/place.tcl
 
@@ -26,29 +26,36 @@ PLACE_IN := $(BUILD)/place/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/plac
 
 all: place
 
-# A stage reruns when the content of its inputs changes. Its stamp holds
-# their hashes and is rewritten only when one of them differs.
-%/inputs.sha: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(STAMP_IN) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# content stamps: rewritten only when the hash of an input changes, so a
+# stage reruns on new content and never on a new date alone
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(STAMP_IN) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 $(BUILD)/synth/inputs.sha: STAMP_IN = $(SYNTH_IN)
+$(BUILD)/synth/inputs.sha: FORCE
+	$(stamp)
+
 $(BUILD)/floorplan/inputs.sha: STAMP_IN = $(FLOORPLAN_IN)
+$(BUILD)/floorplan/inputs.sha: FORCE | $(BUILD)/synth/$(DESIGN).v
+	$(stamp)
+
 $(BUILD)/place/global.sha: STAMP_IN = $(GLOBAL_IN)
-$(BUILD)/place/inputs.sha: STAMP_IN = $(PLACE_IN)
-
 $(BUILD)/place/global.sha: FORCE | $(BUILD)/floorplan/floorplan.odb
-	@mkdir -p $(@D)
-	@sha256sum $(STAMP_IN) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(stamp)
 
+$(BUILD)/place/inputs.sha: STAMP_IN = $(PLACE_IN)
+$(BUILD)/place/inputs.sha: FORCE | $(BUILD)/place/global.odb
+	$(stamp)
+
+# stages
 synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	$(YOSYS) $(BUILD)/synth/yosys.log -c flow/$(DESIGN)/synth.tcl
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
-$(BUILD)/floorplan/inputs.sha: | $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	$(OPENROAD) $(BUILD)/floorplan/openroad.log flow/$(DESIGN)/floorplan.tcl
 
@@ -57,25 +64,24 @@ $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 	$(OPENROAD) $(BUILD)/place/global.log flow/$(DESIGN)/global_place.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb
-$(BUILD)/place/inputs.sha: | $(BUILD)/place/global.odb
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(OPENROAD) $(BUILD)/place/openroad.log flow/$(DESIGN)/place.tcl
 
-# CI: through global placement, then the flow's own checks
+# checks
+ci: ci-flow
+
 ci-flow: $(BUILD)/place/global.odb
 	$(OPENROAD) $(BUILD)/place/checks.log flow/$(DESIGN)/checks.tcl
-	$(CHECK) $(BUILD)/place/global.odb
-
-ci: ci-flow
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(CHECK) $<
 
-power-sources: $(BUILD)/floorplan/floorplan.odb
-	openroad -python -exit flow/$(DESIGN)/power_sources.py $< signoff/$(DESIGN).toml
-
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+
+# the bump feed points of signoff/hn_wdb.toml, from the floorplan's grid
+power-sources: $(BUILD)/floorplan/floorplan.odb
+	openroad -python -exit flow/$(DESIGN)/power_sources.py $< signoff/$(DESIGN).toml
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place

@@ -2,10 +2,12 @@ source flow/hn_wdb/setup.tcl
 source flow/lib/stage.tcl
 
 set out $build/place
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out/global.odb"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set failures {}
 
 # a constraint that matches nothing stops here
-open_stage $out/global.odb constraints/func.sdc
+open_stage $database $sdc
 
 # unconstrained endpoints and ports
 check_setup -verbose > $out/check_setup.txt

@@ -22,11 +22,12 @@ estimate_parasitics -placement
 write_db $out/$design.odb
 write_verilog $out/$design.v
 report_stage $out place
+report_units $out/place.units.txt 1000
 set density [region_density [control_column]]
 puts [format "control column density %.1f%%" [expr {100 * $density}]]
 set handle [open $out/place.txt a]
 puts $handle [format "control column density %.1f%%" [expr {100 * $density}]]
 close $handle
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/*} false} -display_option {{Heat Maps/Placement Density} true} \
   $out/$design.png

@@ -14,14 +14,30 @@ proc set_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# a get_* command that matches nothing only warns in OpenSTA; here it stops
-# the stage, so that no constraint drops out unseen
+# a get_* query with a pattern that matches nothing only warns in OpenSTA;
+# here it stops the stage, so that no constraint drops out unseen
 proc strict_queries {} {
   foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     if {[info commands ::loose_$command] ne ""} continue
     rename ::$command ::loose_$command
     proc ::$command {args} [format {
+      set flags {}
+      set patterns {}
+      for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-filter -of_objects -hsc}} {
+          lappend flags $word [lindex $args [incr index]]
+        } elseif {[string match -* $word]} {
+          lappend flags $word
+        } else {
+          lappend patterns {*}$word
+        }
+      }
       set found [::loose_%1$s {*}$args]
+      if {"-quiet" in $flags} { return $found }
+      foreach pattern $patterns {
+        if {![llength [::loose_%1$s {*}$flags $pattern]]} { error "%1$s $pattern matches nothing" }
+      }
       if {![llength $found]} { error "%1$s $args matches nothing" }
       return $found
     } $command]
@@ -155,4 +171,32 @@ proc region_density {region} {
   }
   set area [expr {double($right - $left) * ($top - $bottom) - $blocked}]
   return [expr {$used / $area}]
+}
+
+proc unit_of {pin} {
+  set name [string map {\\ ""} [get_full_name $pin]]
+  if {[llength [get_ports -quiet $name]]} { return port }
+  if {[regexp {^(g_bank\[\d\]\.\w+|u_\w+)\.} $name -> unit]} { return $unit }
+  return hn_wdb
+}
+
+# the worst setup path of each endpoint, grouped by start and end unit
+proc report_units {file count} {
+  set groups {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set key [list [unit_of [get_property $path startpoint]] [unit_of [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list 0 $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    dict set groups $key [lreplace [dict get $groups $key] 0 0 [expr {[lindex [dict get $groups $key] 0] + 1}]]
+  }
+  set handle [open $file w]
+  puts $handle [format "%-24s %-24s %6s %9s  %s" start end paths "worst ps" "worst path"]
+  dict for {key value} $groups {
+    lassign $key start end
+    lassign $value paths slack from to
+    puts $handle [format "%-24s %-24s %6d %9.1f  %s -> %s" $start $end $paths $slack $from $to]
+  }
+  close $handle
 }
