@@ -4,7 +4,11 @@ source flow/lib/stage.tcl
 set out $build/place
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out/global.odb"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
-set failures {}
+set failures [dict create constraints {} unconstrained {} macros {} supply {} grid {}]
+
+proc fail {check message} {
+  dict lappend ::failures $check $message
+}
 
 # a constraint that matches nothing stops here
 open_stage $database $sdc
@@ -14,12 +18,12 @@ check_setup -verbose > $out/check_setup.txt
 set handle [open $out/check_setup.txt]
 set text [string trim [read $handle]]
 close $handle
-if {$text ne ""} { lappend failures "check_setup:\n$text" }
+if {$text ne ""} { fail unconstrained "check_setup:\n$text" }
 report_checks -unconstrained -path_delay max -format end > $out/unconstrained.txt
 set handle [open $out/unconstrained.txt]
 set text [read $handle]
 close $handle
-if {[regexp {unconstrained} $text]} { lappend failures "unconstrained paths, see $out/unconstrained.txt" }
+if {[regexp {unconstrained} $text]} { fail unconstrained "unconstrained paths, see $out/unconstrained.txt" }
 
 # macros: placed, fixed, inside the core, on M4 tracks, apart
 set block [ord::get_db_block]
@@ -30,24 +34,24 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set box [$inst getBBox]
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    lappend failures "$name is not fixed ([$inst getPlacementStatus])"
+    fail macros "$name is not fixed ([$inst getPlacementStatus])"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend failures "$name lies outside the core"
+    fail macros "$name lies outside the core"
   }
   if {[$box yMin] % 48 != 0} {
-    lappend failures "$name: its M4 pins are off track"
+    fail macros "$name: its M4 pins are off track"
   }
   foreach other $boxes {
     lassign $other other_name other_box
     if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
         [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      lappend failures "$name overlaps $other_name"
+      fail macros "$name overlaps $other_name"
     }
   }
   lappend boxes [list $name $box]
 }
-if {![llength $boxes]} { lappend failures "no macros" }
+if {![llength $boxes]} { fail macros "no macros" }
 
 # supply pins
 set open 0
@@ -56,17 +60,24 @@ foreach inst [$block getInsts] {
     if {[$iterm getSigType] ni {POWER GROUND}} continue
     if {[$iterm getNet] eq "NULL"} {
       incr open
-      if {$open <= 10} { lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net" }
+      if {$open <= 10} { fail supply "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net" }
     }
   }
 }
-if {$open > 10} { lappend failures "[expr {$open - 10}] more supply pins on no net" }
+if {$open > 10} { fail supply "[expr {$open - 10}] more supply pins on no net" }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -floorplanning -dont_require_terminals} message]} { lappend failures "power grid $net: $message" }
+  if {[catch {check_power_grid -net $net -floorplanning -dont_require_terminals} message]} { fail grid "$net: $message" }
 }
 
-if {[llength $failures]} {
-  foreach failure $failures { puts "FAIL: $failure" }
-  error "[llength $failures] flow checks failed"
+set failed 0
+dict for {check messages} $failures {
+  if {[llength $messages]} {
+    incr failed
+    puts "FAIL $check"
+    foreach message $messages { puts "  $message" }
+  } else {
+    puts "pass $check"
+  }
 }
-puts "flow checks passed"
+puts "[expr {[dict size $failures] - $failed}] passed, $failed failed"
+if {$failed} { error "flow checks failed" }
