@@ -21,7 +21,7 @@ FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(SETUP) $(LIB) $(SDC) \
 GLOBAL_IN := $(BUILD)/floorplan/floorplan.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/global_place.tcl
 PLACE_IN := $(BUILD)/place/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/place.tcl
 
-.PHONY: all synth floorplan global place ci ci-flow check-floorplan power-sources early clean FORCE
+.PHONY: all synth floorplan global place ci front-end fourstate model ci-flow check-floorplan power-sources early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -68,7 +68,16 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(OPENROAD) $(BUILD)/place/openroad.log flow/$(DESIGN)/place.tcl
 
 # checks
-ci: ci-flow
+ci: front-end fourstate ci-flow early check-floorplan
+
+front-end:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front-end
+
+fourstate:
+	tests/fourstate/run.sh
+
+model:
+	model/run_murphi.sh
 
 ci-flow: $(BUILD)/place/global.odb
 	$(OPENROAD) $(BUILD)/place/checks.log flow/$(DESIGN)/checks.tcl

@@ -1,6 +1,9 @@
 include = "signoff/hn_wdb.limits.toml"
 design = "design.json"
 
+# aclk is clk divided by two outside the block, with aligned rising edges
+related_clocks = [["clk", "aclk"]]
+
 [files]
 synth = "build/hn_wdb/synth/hn_wdb.v"
 odb = "build/hn_wdb/route/final.odb"

@@ -57,7 +57,7 @@ set clock_layers {M4 M7}
 # scan
 set async_inputs {rst_n aresetn}
 set chains 16
-set chain_max 500
+set chain_max 580
 set scan_flop SDFH
 
 # placement
