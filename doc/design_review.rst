@@ -134,3 +134,13 @@ runs of the testbench (Hematite-WDB verification).
      - The interface document states the memory-side link reset to the
        cycle.
      - ``core_reset`` (credit accounting after a reset in mid-traffic)
+   * - 13
+     - Scan chains too long. The first synthesis gave 8,761 flops, so 16
+       chains hold 548 on average and the 15 ``clk`` chains 578, against
+       the 500 planned. Sixteen scan ports are part of the interface.
+     - moderate
+     - Found at the first synthesis and reviewed as a change of the plan:
+       the limit is 580 flops a chain, and shift time grows by the same
+       share. ``ENTRIES`` = 32 would still leave about 520 a chain.
+     - floorplan check (chain count, length and clock of each chain);
+       scan shift simulation through every chain

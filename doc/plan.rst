@@ -237,6 +237,121 @@ macro read data to register     about 790  1,111 - 33 - 240 derated clock to out
 
 Every mesh input therefore reaches its capture register through at most
 one gate, and every output comes straight from a register, each placed
-within 20 um of its pin. Port budgets count from the mean clock arrival
+within 20 um of its pin. The exception is the REQ ``ready`` register,
+whose next value selects among eight precomputed terms by both REQ valids
+and the RSP ``ready`` (up to three mux levels), which the 628 ps budget
+allows. Port budgets count from the mean clock arrival
 at the registers, so the port registers must stay within 55 ps (5% of the
 period) of that mean after clock tree synthesis.
+
+Floorplan
+---------
+
+The die is 166.32 by 118.80 um (19,759 um2), with the long edges north and
+south. The core is 162.00 by 114.48 um inside a 2.16 um margin, an aspect
+ratio of 1.415, sized so that cells, taps and macros fill 52% of it at the
+floorplan. That stage holds 6,729 um2 of cells (with scan flops and tie
+cells), 3,590 taps and 2,809 um2 of macros over 18,546 um2 of core. Every
+edge and column lies on a 2.16 um grid, which is a whole number of rows
+(0.27 um), sites (0.054 um) and M4 and M5 tracks (0.048 um), and the macros
+on a 0.432 um grid.
+
+The data path is sliced by 64-bit lane. Slice j carries bits 64j to
+64j+63 of both mesh DAT ports, its two data macros (group 0 above group 1)
+and the same bits of both memory-side DAT links, so each crossbar carries
+only its own lane and no data wire runs east to west. The byte-enable and
+parity macros form a fifth slice. Macro pins are all on the west edge, so
+slices 0 and 2 are mirrored (MY) and face slices 1 and 3 across one shared
+channel.
+
+================================ ========= ============ ==========================
+Column                           x (um)    Orientation  Contents
+================================ ========= ============ ==========================
+slice 0                          16.416    MY           group 0 and 1, lane 0
+slice 1                          38.880    R0           group 0 and 1, lane 1
+attribute macros                 70.696,   R0, MY       port 0 and port 1,
+                                 79.056                 back to back
+slice 2                          110.592   MY           group 0 and 1, lane 2
+slice 3                          133.056   R0           group 0 and 1, lane 3
+slice 4                          155.520   R0           byte enables and parity
+================================ ========= ============ ==========================
+
+Group 1 macros sit at y = 30.24 um and group 0 at y = 60.48 um, and the
+attribute macros sit in the group 1 row. The channels between macro
+columns are 14.10, 23.46, 23.18, 14.10 and 14.10 um edge to edge, and the
+strip west of slice 0 is 14.26 um, so every row beside a macro is at least
+14 um long and gets its taps. Every macro has a 1 um halo.
+
+The control column between slices 1 and 2 is 63.35 um wide (x = 47.24 to
+110.59 um), a little under the 66 um first estimated, because the outline
+at 52% and 1.4:1 leaves no more once the channels keep 14 um. It holds REQ
+capture, the CAM, the dependency matrix, the picker, the credits and the
+attribute macros, with room beside the pick loop for the ECO. Its density
+at the first placement is given in the run records and must stay below 55%.
+
+Pins are placed by interface and edge, spread evenly over their span:
+
+========== ===== ==========================================================
+Edge       Layer Pins, in order
+========== ===== ==========================================================
+north      M5    mesh DAT data, byte enables and parity above their slices,
+                 the two ports' bits interleaved; mesh REQ, RSP and the DAT
+                 handshake and TxnID pins above the control column
+south      M5    memory-side DAT lanes below their slices; ``mc_req_`` and
+                 the memory-side valids, ``lcrdv`` and TxnIDs below the
+                 control column
+west       M4    AXI4-Lite, ``aclk``, ``aresetn``, ``clk``, ``rst_n``,
+                 ``test_mode``, ``scan_en``, then the ``scan_in`` and
+                 ``scan_out`` pairs, north to south
+east       none  abuts the next slice
+========== ===== ==========================================================
+
+Power grid and layers
+---------------------
+
+Signals route on M2 to M7 (clocks on M4 to M7) and M1 carries only cell
+pins and rails. M8 and M9 carry only power.
+
+========== =========== =========== ============================================
+Layer      Width (um)  Pitch (um)  Use
+========== =========== =========== ============================================
+M1, M2     0.018       row         standard-cell rails
+M5         0.12        5.4         vertical straps, across the macros' M4 rails
+M6         0.288       5.4         horizontal straps
+M7         0.544       10.8        vertical straps joining M6 to M8
+M8         1.6         8.0         horizontal straps
+M9         1.6         8.0         vertical straps, fed by the bumps
+========== =========== =========== ============================================
+
+M7 straps are needed because M6 and M8 both run horizontally. Vias from M6
+to M7 use a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, to meet
+the via spacing rules. A macro grid joins each macro's M4 rails to the M5
+straps that cross it.
+
+Sign-off counts each macro at its Liberty clock energy (1.345 pJ an edge on
+each of two clocks) plus the 1.2 mW that the specification adds, about
+6 mW at full rate, and the block at about 90 mW. The block has no supply
+pins. Each rail is fed on its M9 straps under 16 um bump pads on a 30 um
+pitch, VDD and VSS alternating, which is the feed that the chip must
+provide (see the integration notes). The feed points in the sign-off
+configuration are generated from the grid by ``make power-sources``.
+Static drop must stay under 3% of each rail (21 mV at the typical corner).
+
+Scan
+----
+
+Every flop is a scan flop. After synthesis each flop is swapped for the
+SDFH flop of the same size and flavour, and the clock gates that synthesis
+added get their test enable joined to ``scan_en``. ASAP7's SDFH has only
+an inverted output, so the chains invert between cells. After global
+placement the flops are stitched by location into 16 chains. The 86
+``aclk`` flops have chain 15 to themselves, so no chain mixes clocks, and
+the 8,675 ``clk`` flops are cut into 15 horizontal bands of 578 or 579,
+each running east along its upper half and back west, so that it starts
+and ends near the west edge. A synchronizer's second stage follows its
+first stage in the chain, so no chain ends on a first stage.
+
+At 8,761 flops, 16 chains cannot keep to the 500 flops first planned, so
+the limit is 580 flops a chain. In ``shift`` both clocks run at 100 MHz
+from the tester, and every port has 4,000 ps of the cycle outside the
+block each way.
