@@ -1,0 +1,21 @@
+Hematite-WDB runs
+=================
+
+Every run that decided something, in order. Timing is at the slow corner
+(SS) with scan flops, clock gates, 5% derates and 33 ps of uncertainty.
+Before the clock tree, clocks are ideal and hold figures mean little.
+Overflow and DRC count are given once the design is routed.
+
+=== ================================== ======== ========= ======= ======= ========= ========= ========= ===========
+#   Run                                RTL      Stage     WNS ps  TNS ps  Hold ps   Overflow  DRC       Cell area
+=== ================================== ======== ========= ======= ======= ========= ========= ========= ===========
+1   first synthesis and placement      5863043  placed    +55.4   0       -7.0      -         -         7,029.5 um2
+2   ``ENTRIES`` = 39, for size only    0c6f2ba  placed    +38.6   0       -7.4      -         -         6,789 um2
+3   pick loop shortened                0c6f2ba  placed    +105.7  0       -8.3      -         -         7,032.4 um2
+=== ================================== ======== ========= ======= ======= ========= ========= ========= ===========
+
+Records
+-------
+
+* ``01-first-placement.rst``: runs 1 to 3, the size decision and the
+  first placed timing.
