@@ -29,9 +29,8 @@ first planned, so the plan now allows 580.
 Timing
 ------
 
-Run 1 met timing at placement with 55.4 ps to spare. Its worst paths were
-the pick loop, from the dependency registers through the ready term and
-the round-robin pick back to the matrix. Before run 3 the RTL was
+Run 1 met timing at placement with 55.4 ps to spare (its path report was
+not kept). Before run 3 the RTL was
 changed to register the credit term from the counters' next values, which
 takes the counter compare out of the loop, and the flow's synthesis and
 placement settings were revised. Run 3 gained 50 ps. How much of it each
