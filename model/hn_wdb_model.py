@@ -90,6 +90,9 @@ class Core:
         self.lcrdv_seen = [0, 0, 0]
         self.egress = [None, None]
         self.flit = None
+        self.flit_last = (0, {"opcode": 0, "addr": 0, "size": 0, "ns": 0, "memattr": 0, "qos": 0},
+                          [(0, 0, 0), (0, 0, 0)])
+        self.rsp_last = [(0, 0, 0), (0, 0, 0)]
         self.req_en = 1
         self.rel_en = 1
         self.hn_id = 0
@@ -163,6 +166,7 @@ class HnWdb:
         self.sync = [None, None, None]
         self.strobe = None
         self.slave_known = False
+        self.slave_off = True
         self.slave_sync = [None, None]
         self.awready = 0
         self.bvalid = 0
@@ -183,11 +187,12 @@ class HnWdb:
             out["s_axi_awready"] = self.awready
             out["s_axi_wready"] = self.awready
             out["s_axi_bvalid"] = self.bvalid
-            out["s_axi_bresp"] = self.bresp if self.bvalid else None
             out["s_axi_arready"] = self.arready
             out["s_axi_rvalid"] = self.rvalid
-            out["s_axi_rdata"] = self.rdata if self.rvalid else None
-            out["s_axi_rresp"] = self.rresp if self.rvalid else None
+            if not self.slave_off:
+                out["s_axi_bresp"] = self.bresp
+                out["s_axi_rdata"] = self.rdata
+                out["s_axi_rresp"] = self.rresp
         return out
 
     def _core_outputs(self, out):
@@ -199,24 +204,24 @@ class HnWdb:
             queue = core.rsp_queue[n]
             valid = int(bool(queue) and not off)
             out[f"txrsp{n}_valid"] = valid
-            if valid:
-                srcid, txnid, dbid = queue[0]
-                out[f"txrsp{n}_tgtid"] = srcid
-                out[f"txrsp{n}_srcid"] = core.hn_id
-                out[f"txrsp{n}_txnid"] = txnid
-                out[f"txrsp{n}_dbid"] = dbid
-        flit = None if off else core.flit
-        valid = int(flit is not None)
+            out[f"txrsp{n}_srcid"] = core.hn_id
+            if off:
+                continue
+            tgtid, txnid, dbid = queue[0] if valid else core.rsp_last[n]
+            out[f"txrsp{n}_tgtid"] = tgtid
+            out[f"txrsp{n}_txnid"] = txnid
+            out[f"txrsp{n}_dbid"] = dbid
+        valid = int(core.flit is not None and not off)
         out["mc_req_valid"] = valid
         out["mc_dat0_valid"] = valid
         out["mc_dat1_valid"] = valid
-        if flit is None:
-            return
-        index, request, beats = flit
-        out["mc_req_opcode"] = LEGAL_OPCODES[request["opcode"]]
-        out["mc_req_txnid"] = index
         out["mc_req_srcid"] = core.hn_id
         out["mc_req_tgtid"] = core.mc_id
+        if off:
+            return
+        index, request, beats = core.flit if valid else core.flit_last
+        out["mc_req_opcode"] = request["opcode"]
+        out["mc_req_txnid"] = index
         for name in ("addr", "size", "ns", "memattr", "qos"):
             out[f"mc_req_{name}"] = request[name]
         for beat in (0, 1):
@@ -297,8 +302,10 @@ class HnWdb:
         elif inputs["s_axi_arvalid"] and not core_in_reset:
             self.arready = 1
 
+        self.slave_off = bool(slave_reset)
         if slave_reset:
             self.awready = self.bvalid = self.arready = self.rvalid = 0
+            self.bresp = self.rdata = self.rresp = 0
             if known:
                 self.slave_known = True
         self.slave_sync = [inputs["aresetn"], self.slave_sync[0]]
@@ -389,7 +396,8 @@ class HnWdb:
         # pick (P0)
         if pick is not None:
             entry = entries[pick]
-            snapshot = (pick, dict(entry.request), list(entry.beats))
+            request = dict(entry.request, opcode=LEGAL_OPCODES[entry.request["opcode"]])
+            snapshot = (pick, request, list(entry.beats))
             entry.state = PICKED
             for other in entries:
                 other.deps.discard(pick)
@@ -424,13 +432,15 @@ class HnWdb:
         core.lcrdv_seen = lcrdv
 
         # egress (P1 to P3)
+        if core.flit is not None and not core.ports_off:
+            core.flit_last = core.flit
         core.flit = core.egress[1]
         core.egress = [snapshot, core.egress[0]]
 
         # DBIDResp queues
         for n in (0, 1):
             if rsp_taken[n]:
-                core.rsp_queue[n].pop(0)
+                core.rsp_last[n] = core.rsp_queue[n].pop(0)
         for index, n, request, _ in allocations:
             core.rsp_queue[n].append((request["srcid"], request["txnid"], index))
             if len(core.rsp_queue[n]) > RSP_QUEUE:

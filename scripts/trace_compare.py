@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import pathlib
@@ -106,20 +107,31 @@ def build(source, folder, log):
                              *(str(pathlib.Path(name).parent) for name in design["files"]), "."])
     defines = [*design.get("defines", []), *bench.get("defines", [])]
     obj = folder / "obj"
-    if obj.exists():
-        shutil.rmtree(obj)
     argv = ["verilator", "--binary", "--timing", "-j", str(JOBS),
             "--timescale", bench.get("timescale", "1ns/1ps"),
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=",
             "--top-module", bench["top"], "-o", "bench", "--Mdir", str(obj),
             *(f"-D{define}" for define in defines), *(f"-I{path}" for path in include),
             *files, str(cell_model)]
+    # a build of the same sources with the same command is reused
+    digest = hashlib.sha256(" ".join(argv).encode())
+    headers = [path for folder_name in include for path in sorted((source / folder_name).glob("*"))
+               if path.suffix in (".sv", ".svh", ".v", ".vh")]
+    for path in [*(source / name for name in files), cell_model, *headers]:
+        digest.update(path.read_bytes())
+    stamp = folder / "sources.sha256"
+    if (obj / "bench").is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+        return obj / "bench"
+    if obj.exists():
+        shutil.rmtree(obj)
+    stamp.unlink(missing_ok=True)
     with open(log, "w") as handle:
         done = subprocess.run(argv, cwd=source, stdout=handle, stderr=subprocess.STDOUT)
     if done.returncode:
         first = next((line for line in log.read_text(errors="replace").splitlines()
                       if line.startswith("%Error")), "see the log")
         raise Failure(f"build failed: {first[:300]} ({log})")
+    stamp.write_text(digest.hexdigest())
     return obj / "bench"
 
 
@@ -138,7 +150,7 @@ def run(program, source, plusargs, log):
 
 
 def verdict(text):
-    lines = [line for line in text.splitlines() if line.strip()]
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
     return "BENCH PASS" if lines and lines[-1].strip() == "BENCH PASS" else "no BENCH PASS"
 
 
