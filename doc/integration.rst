@@ -1,0 +1,83 @@
+Hematite-WDB integration notes
+==============================
+
+``hn_wdb`` is a hard block of 166.32 by 118.80 um, one in each home-node
+slice. It is placed with its east edge against the next slice, which is
+why that edge carries no pins. This note states what the chip must
+provide around the block. The port-visible behaviour is in the interface
+document (Hematite-WDB interface), and the block's own floorplan, grid and
+clocking in the plan (Hematite-WDB implementation plan).
+
+Clocks
+------
+
+``clk`` runs at 900 MHz (1,111 ps). ``aclk`` is ``clk`` divided by two
+outside the block, delivered at its own pin with its rising edges on every
+second rising edge of ``clk``. The two are timed as one synchronous pair,
+so the divider must keep that phase at the block's pins. Inside the block
+the ``aclk`` tree is delayed at its root to match the mean insertion delay
+of the ``clk`` tree. In scan shift both clocks come from the tester at
+100 MHz.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` may be asserted and released at any time, and
+each is synchronized inside the block. A core reset alone loses every
+write in flight and every memory-side credit, so the mesh requesters must
+drop the DBIDs given before it, and the memory-side link must be reset with
+the block and then return its credits again (Hematite-WDB interface,
+Resets). A register-slave reset alone ends the transaction in progress
+without a response. With ``test_mode`` high the resets act directly.
+
+Port timing
+-----------
+
+The block is built against these budgets, counted from the mean clock
+arrival at its registers. Every output comes straight from a register and
+every input reaches its first register through little logic, so the
+neighbours may use the rest of the cycle.
+
+=============================== ================= ==============
+Ports                           Outside the block Clock
+=============================== ================= ==============
+mesh REQ and DAT inputs, RSP    450 ps            ``clk``
+``ready``
+mesh ``ready`` outputs and RSP  500 ps            ``clk``
+outputs
+memory-side REQ and DAT outputs 550 ps            ``clk``
+memory-side ``lcrdv``           610 ps            ``clk``
+AXI4-Lite, each way             1,100 ps          ``aclk``
+scan and other pins in shift    4,000 ps          tester
+=============================== ================= ==============
+
+Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R`` close to the pin, and
+each output is assumed to drive 4 fF.
+
+Power
+-----
+
+The block has no supply pins. Its grid ends in VDD and VSS straps on M9,
+1.6 um wide on an 8 um pitch, and signals stay on M7 and below. The chip
+must feed each rail on its M9 straps under 16 um bump pads on a 30 um
+pitch, VDD and VSS alternating, as the sign-off configuration's feed
+points model. The static drop inside the block is held to 3% of the
+supply with that feed, so any drop in the chip's own grid above the bumps
+adds to it and must be budgeted at the chip level.
+
+Software
+--------
+
+In this revision ``CTRL.CREDIT_RESERVE`` reads 1 and ignores writes, and
+software must write it only with 1. The memory controller must give each
+memory-side link at least six credits for the block to release one line a
+cycle.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chain 15 holds the 86 ``aclk`` flops and chains 0 to 14 the ``clk`` flops,
+578 or 579 each. ASAP7's scan flop has only an inverted output, so data
+inverts at every cell of a chain. Shift holds ``scan_en`` and
+``test_mode`` high.
