@@ -155,8 +155,8 @@ def beat_parity_bad(beat):
 
 # outputs() gives the outputs of trace row n, the values that clk edge n
 # samples, and step() then takes the inputs of row n through edge n. None
-# stands for an output that the specification leaves open: a payload while
-# its valid is low, or anything before the first reset has acted.
+# stands for an output that the specification leaves open: anything before
+# the first reset has acted, and the held payloads while a reset is active.
 class HnWdb:
     def __init__(self, aclk_phase=0):
         self.aclk_phase = aclk_phase
