@@ -14,8 +14,9 @@ import trace_compare  # noqa: E402
 WORK = ROOT / "build" / "model" / "compare"
 
 
+# parity of the clk edges at which the slave's outputs change, or None when
+# they tell nothing
 def infer_aclk_phase(ports, rows):
-    """The parity of the clk edges at which the slave's outputs change, or None when that tells nothing."""
     columns = [i for i, (name, _) in enumerate(ports) if name in model.SLAVE_OUTPUTS]
     parities = set()
     for cycle in range(1, len(rows)):

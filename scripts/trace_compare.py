@@ -61,8 +61,8 @@ def parse_trace(text):
     return ports, rows
 
 
+# a git revision's files, unpacked from an archive
 def export_revision(revision, folder):
-    """A git revision's files, unpacked from an archive into folder."""
     sha = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--verify", f"{revision}^{{commit}}"],
                          capture_output=True, text=True)
     if sha.returncode:
@@ -87,7 +87,6 @@ def source_tree(revision, folder):
 
 
 def build(source, folder, log):
-    """Build the bench of the tree at source with Verilator into folder; return the program."""
     design_file = source / "design.json"
     if not design_file.is_file():
         raise Failure(f"{design_file} is missing")
@@ -135,8 +134,8 @@ def build(source, folder, log):
     return obj / "bench"
 
 
+# one bench run with +trace from the tree's root; gives its standard output
 def run(program, source, plusargs, log):
-    """One bench run with +trace, from the tree's root; returns its standard output."""
     argv = [str(program), *plusargs.split(), "+trace", f"+period_ns={PERIOD_NS}"]
     try:
         done = subprocess.run(argv, cwd=source, capture_output=True, text=True, errors="replace",
