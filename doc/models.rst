@@ -202,7 +202,7 @@ Model            Run                    States       Rules fired   Time (s)
 ``cycles.m``     design                 1,482,552    8,094,012     72 to 105
 ================ ====================== ============ ============= ==========
 
-Times are for four threads on the shared build machine.
+Times are for four threads, with other jobs running on the machine.
 
 ======================== ========================================== ================================
 Planted fault            Change                                     Found as

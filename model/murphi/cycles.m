@@ -121,8 +121,6 @@ var
   -- writes to each line accepted and not yet in memory
   outstanding: array [line_t] of outstanding_t;
 
--- helpers
-
 procedure clear_entry(e: entry_t);
 begin
   entry[e].state := FREE;
