@@ -428,11 +428,16 @@ Register-slave reset
    in ``aclk`` edges. From the ``aclk`` cycle after edge *e* + 2 the slave
    holds all its readies and valids low, which ends a transaction in
    progress without a response, and it can raise a ready again from the
-   ``aclk`` cycle after edge *f* + 2. A write transferred at edge *e* + 2 or
+   ``aclk`` cycle after edge *f* + 2. After the reset ``bresp``, ``rresp``
+   and ``rdata`` are zero. A write transferred at edge *e* + 2 or
    earlier still takes effect. The core's registers and all traffic are not
    affected.
 
 Test mode
-   With ``test_mode`` high, the synchronizers are bypassed and each
-   domain is in reset exactly while its reset pin is low. Functional use
-   holds ``test_mode`` and ``scan_en`` low.
+   With ``test_mode`` high, the synchronizers are bypassed. A domain's
+   state is reset at every edge at which its reset pin is sampled low, and
+   its port readies and valids are low from the cycle after that edge.
+   Functional use holds ``test_mode`` and ``scan_en`` low.
+
+Power-up
+   No output is defined before the first reset of its domain has acted.
