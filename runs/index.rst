@@ -19,3 +19,5 @@ Records
 
 * ``01-first-placement.rst``: runs 1 to 3, the size decision and the
   first placed timing.
+* ``02-flow-checks.rst``: the flow's own checks, each seen failing on a
+  damaged input.
