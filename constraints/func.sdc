@@ -68,8 +68,10 @@ set_output_delay {*}$core -max 555 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$registers 0 [get_ports aresetn]
+# timed from the clock edge at the pin, not from the tree's mean, because
+# the bounds below are pin to first stage and ignore clock latency
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock aclk 0 [get_ports aresetn]
 
 # rst_n is asserted asynchronously and reaches only the first stage of its
 # two-register synchronizer, so its setup is bounded to keep that stage near

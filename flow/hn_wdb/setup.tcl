@@ -49,10 +49,30 @@ set top_pitch 8.0
 set bump_pitch 30.0
 set bump_size 16.0
 
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 20
+set delay_limit 24
+set port_skew_limit 55
+set capture_gates {*u_capture_gate.u_icg}
+set port_lead 35
+set aclk_offset_limit 30
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 8
+
 # routing
 set top_signal_layer M7
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set global_setup_floor -50
+set global_hold_floor -10
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set async_inputs {rst_n aresetn}

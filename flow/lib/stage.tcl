@@ -7,6 +7,17 @@ proc read_kit {flavours} {
   read_liberty [macro_lib]
 }
 
+# slow and fast corners; the macro has only its typical view, read into both
+proc read_corners {flavours} {
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach file [kit_lefs $flavours] { read_lef $file }
+  foreach {corner tag} {slow SS fast FF} {
+    foreach file [kit_libs $tag $flavours] { read_liberty -corner $corner $file }
+    read_liberty -corner $corner [macro_lib]
+  }
+}
+
 proc set_parasitics {} {
   source $::platform/setRC.tcl
   # the platform leaves the top two layers without resistance
@@ -51,6 +62,13 @@ proc read_constraints {sdc} {
 
 proc open_stage {odb sdc} {
   read_kit $::repair_flavours
+  read_db $odb
+  read_constraints $sdc
+  set_parasitics
+}
+
+proc open_corners {odb sdc} {
+  read_corners $::repair_flavours
   read_db $odb
   read_constraints $sdc
   set_parasitics

@@ -1,0 +1,258 @@
+source flow/hn_wdb/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/clocks.tcl
+
+set out $build/cts
+file mkdir $out
+
+open_corners $build/place/$design.odb constraints/func.sdc
+apply_dont_use [concat $dont_use $place_dont_use]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# the platform's clock wire figure is M2-like; the trunks run on M5
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# root gates beside the clock pin, so that each gated branch starts where
+# the free-running one does and differs from it by one gate delay
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set x [expr {[[$block getCoreArea] xMin] + 1000}]
+set y [$pin_box yMin]
+foreach gate [root_gates] {
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr x 2000
+}
+detailed_placement
+
+# macros off the tree; they join the register tree afterwards
+set macro_branch {}
+foreach inst [macro_insts] {
+  foreach name {wclk rclk} {
+    set iterm [$inst findITerm $name]
+    dict set macro_branch [$inst getName] [net_branch [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+clear_branches
+
+# tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+estimate_parasitics -placement
+clear_branches
+
+# leaf buffers by branch
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set registers 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate [$iterm getInst]]} { incr registers }
+  }
+  if {$registers} { dict lappend leaves [net_branch $output] $inst }
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {insts x y} {
+  set best ""
+  set distance 0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set d [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $d < $distance} {
+      set best $inst
+      set distance $d
+    }
+  }
+  return $best
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# a buffer of its own for each macro, beside its clock pins
+proc hang_macro {inst input master} {
+  set block [ord::get_db_block]
+  set base [string map {\\ "" [ _ ] _ . _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $master clkbuf_$base]
+  set net [clock_net clknet_$base]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach name {wclk rclk} { [$inst findITerm $name] connect $net }
+  lassign [pin_centre [$inst findITerm wclk]] x y
+  set box [$inst getBBox]
+  set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3000 : [$box xMax] + 1500}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# data macros: a sibling of the nearest leaf buffer of their branch, so
+# that they see the registers' latency
+set attr_macros {}
+foreach inst [macro_insts] {
+  set branch [dict get $macro_branch [$inst getName]]
+  if {![dict exists $leaves $branch]} {
+    lappend attr_macros $inst
+    continue
+  }
+  lassign [pin_centre [$inst findITerm wclk]] x y
+  set leaf [nearest [dict get $leaves $branch] $x $y]
+  hang_macro $inst [[$leaf findITerm A] getNet] [$leaf getMaster]
+}
+
+# the attribute branch drives only its two macros; it gets a buffer per
+# macro and a delay at its root, made up below
+set attr_gate [$block findInst u_attr_gate.u_icg]
+set attr_net [[$attr_gate findITerm GCLK] getNet]
+foreach inst $attr_macros {
+  hang_macro $inst $attr_net [[ord::get_db] findMaster $clock_root_buffer]
+}
+detailed_placement
+estimate_parasitics -placement
+clear_branches
+
+# one more buffer between a net's driver and all its loads, at the driver;
+# insert_buffer crashes here when naming the buffer
+proc root_buffer {name index} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set base [string map {\\ "" [ _ ] _ . _} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_buffer] delay_${base}_$index]
+  set loads [clock_net delaynet_${base}_$index]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [[$iterm getInst] getLocation]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $loads
+  }
+  if {![info exists location]} {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set location [list [expr {[$box xMax] + 1000}] [$box yMin]]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $loads
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+# delay a branch at its root until its sinks reach the target mean; each
+# round adds as many buffers as the last round's delay a buffer calls for
+proc delay_root {net sinks target corner} {
+  set step $::delay_step
+  set added 0
+  set before ""
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    update_arrivals
+    set now [mean [latencies $sinks $corner]]
+    if {$before ne "" && $now > $before} { set step [expr {($now - $before) / $count}] }
+    puts [format "%s: sinks at %.1f ps, target %.1f ps, %d buffers, %.1f ps each" $net $now $target $added $step]
+    if {$now >= $target - $step / 2} break
+    set count [expr {max(1, round(($target - $now) / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      root_buffer $net $added
+      incr added
+    }
+    set before $now
+  }
+  return $now
+}
+
+# the capture gates of the ports move up their clock path, past the
+# delays that balanced them, until their registers lead the mean by
+# port_lead; input hold is then met without buffers on every port bit
+proc hoist_gate {gate registers target corner} {
+  set excess [expr {[mean [latencies $registers $corner]] - $target}]
+  set clock_pin [$gate findITerm CLK]
+  set arrival [pin_latency [sta::find_pin [$clock_pin getName]] $corner]
+  set net [$clock_pin getNet]
+  set best $net
+  set error [expr {abs($excess)}]
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    set saved [expr {$arrival - [pin_latency [sta::find_pin [$input getName]] $corner]}]
+    set net [$input getNet]
+    if {abs($excess - $saved) < $error} {
+      set best $net
+      set error [expr {abs($excess - $saved)}]
+    }
+    if {$saved > $excess} break
+  }
+  if {$best ne [$clock_pin getNet]} {
+    puts [format "%s: %.1f ps late, moves to %s" [$gate getName] $excess [$best getName]]
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+}
+
+proc core_mean {corner} {
+  update_arrivals
+  clear_branches
+  set registers [register_pins]
+  set core {}
+  foreach branch {free u_matrix_gate u_cam_gate u_line_gate} { lappend core {*}[dict get $registers $branch] }
+  return [mean [latencies $core $corner]]
+}
+
+set target [expr {[core_mean slow] - $port_lead}]
+foreach gate [$block getInsts] {
+  if {![is_clock_gate $gate] || ![string match $capture_gates [$gate getName]]} continue
+  hoist_gate $gate [subtree_registers [[$gate findITerm GCLK] getNet]] $target slow
+}
+estimate_parasitics -placement
+
+update_arrivals
+clear_branches
+set registers [register_pins]
+set target [core_mean slow]
+delay_root aclk [dict get $registers aclk] $target slow
+set attr_pins {}
+foreach inst $attr_macros {
+  foreach name {wclk rclk} { lappend attr_pins [sta::find_pin [[$inst findITerm $name] getName]] }
+}
+delay_root [$attr_net getName] $attr_pins $target slow
+detailed_placement
+write_db $out/tree.odb
+
+# timing against the tree, at both corners
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+unset_dont_use [loose_get_lib_cells */*_ASAP7_75t_SL]
+apply_dont_use $dont_use
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+write_db $out/$design.odb
+report_stage $out cts
+foreach corner {slow fast} {
+  lassign [clock_table $corner $port_skew_limit $aclk_offset_limit] lines failures
+  set text [join [concat [list "corner $corner"] $lines [lmap failure $failures { string cat "FAIL " $failure }]] \n]
+  puts $text
+  set handle [open $out/clocks.$corner.txt w]
+  puts $handle $text
+  close $handle
+}

@@ -1,0 +1,37 @@
+source flow/hn_wdb/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/clocks.tcl
+
+set database $::env(DATABASE)
+set corner $::env(CORNER)
+
+suppress_message STA 1212
+foreach file [kit_lefs $repair_flavours] { read_lef $file }
+foreach file [kit_libs $corner $repair_flavours] { read_liberty $file }
+read_liberty [macro_lib]
+read_db $database
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_parasitics
+
+# routed wires are extracted, placed ones estimated
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+
+lassign [clock_table $corner $port_skew_limit $aclk_offset_limit] lines failures
+puts "clock tree of $database at $corner, [expr {$routed ? "extracted" : "estimated"}]"
+puts [join $lines \n]
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures]} { error "[llength $failures] clock tree limits broken" }
+puts "clock tree limits met"
