@@ -1,6 +1,6 @@
 DESIGN := hn_wdb
 BUILD := build/$(DESIGN)
-THREADS ?= 4
+THREADS ?= 8
 export BUILD THREADS
 export QT_QPA_PLATFORM := offscreen
 
@@ -20,8 +20,20 @@ FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(SETUP) $(LIB) $(SDC) \
 	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/pdn.tcl
 GLOBAL_IN := $(BUILD)/floorplan/floorplan.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/global_place.tcl
 PLACE_IN := $(BUILD)/place/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/place.tcl
+CTS_IN := $(BUILD)/place/$(DESIGN).odb $(SETUP) $(LIB) flow/lib/clocks.tcl $(SDC) flow/$(DESIGN)/clock.tcl
+GRT_IN := $(BUILD)/cts/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/global_route.tcl
+ROUTE_IN := $(BUILD)/route/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/route.tcl
+FINAL_IN := $(BUILD)/route/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/final.tcl \
+	flow/$(DESIGN)/views.tcl flow/$(DESIGN)/gds.py
 
-.PHONY: all synth floorplan global place ci front-end fourstate model ci-flow check-floorplan power-sources early clean FORCE
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CORNERS := SS TT FF
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeregfile_64x64.lef
+
+.PHONY: all synth floorplan global place cts global-route route final views gds signoff clock-report ci front-end fourstate model ci-flow check-floorplan power-sources early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -50,6 +62,22 @@ $(BUILD)/place/inputs.sha: STAMP_IN = $(PLACE_IN)
 $(BUILD)/place/inputs.sha: FORCE | $(BUILD)/place/global.odb
 	$(stamp)
 
+$(BUILD)/cts/inputs.sha: STAMP_IN = $(CTS_IN)
+$(BUILD)/cts/inputs.sha: FORCE | $(BUILD)/place/$(DESIGN).odb
+	$(stamp)
+
+$(BUILD)/route/global.sha: STAMP_IN = $(GRT_IN)
+$(BUILD)/route/global.sha: FORCE | $(BUILD)/cts/$(DESIGN).odb
+	$(stamp)
+
+$(BUILD)/route/inputs.sha: STAMP_IN = $(ROUTE_IN)
+$(BUILD)/route/inputs.sha: FORCE | $(BUILD)/route/global.odb
+	$(stamp)
+
+$(BUILD)/final/inputs.sha: STAMP_IN = $(FINAL_IN)
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).odb
+	$(stamp)
+
 # stages
 synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
@@ -66,6 +94,47 @@ $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 place: $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(OPENROAD) $(BUILD)/place/openroad.log flow/$(DESIGN)/place.tcl
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(OPENROAD) $(BUILD)/cts/openroad.log flow/$(DESIGN)/clock.tcl
+
+global-route: $(BUILD)/route/global.odb
+$(BUILD)/route/global.odb: $(BUILD)/route/global.sha
+	$(OPENROAD) $(BUILD)/route/global.log flow/$(DESIGN)/global_route.tcl
+
+route: $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(OPENROAD) $(BUILD)/route/openroad.log flow/$(DESIGN)/route.tcl
+
+# final database, netlist, DEF, abstract, SDC, then a timing view and
+# SPEF for each corner, each in a session of its own, and the GDS
+final: $(BUILD)/route/final.gds views
+$(BUILD)/route/final.odb: $(BUILD)/final/inputs.sha
+	$(OPENROAD) $(BUILD)/final/openroad.log flow/$(DESIGN)/final.tcl
+
+views: $(foreach corner,$(CORNERS),$(BUILD)/final/$(DESIGN).$(corner).lib)
+$(BUILD)/final/$(DESIGN).%.lib: $(BUILD)/route/final.odb
+	CORNER=$* $(OPENROAD) $(BUILD)/final/views.$*.log flow/$(DESIGN)/views.tcl
+
+gds: $(BUILD)/route/final.gds
+$(BUILD)/route/final.gds: $(BUILD)/route/final.odb
+	klayout -zz -rd in_def=$(BUILD)/final/$(DESIGN).def -rd top=$(DESIGN) -rd out=$@ \
+		-rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" \
+		-rd allow_empty='fakeregfile_64x64$$' -r flow/$(DESIGN)/gds.py > $(BUILD)/final/gds.log
+
+# clock tree by branch, port registers against the mean, at each corner
+clock-report: $(BUILD)/route/final.odb
+	for corner in SS FF TT; do \
+		DATABASE=$< CORNER=$$corner $(OPENROAD) $(BUILD)/final/clocks.$$corner.log flow/$(DESIGN)/clock_report.tcl || exit 1; \
+	done
+
+# the whole flow from a clean checkout to GDS and sign-off; hours, and
+# never in CI. The project's own checks of the final layout run first.
+PROJECT_CHECKS := clock-report
+
+signoff: final $(PROJECT_CHECKS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/full
 
 # checks
 ci: front-end fourstate ci-flow early check-floorplan
@@ -93,4 +162,4 @@ power-sources: $(BUILD)/floorplan/floorplan.odb
 	openroad -python -exit flow/$(DESIGN)/power_sources.py $< signoff/$(DESIGN).toml
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final

@@ -1,5 +1,7 @@
 include = "signoff/hn_wdb.limits.toml"
 design = "design.json"
+# 63,000 cells routed: the layout tools take three times their default time
+patience = 3
 
 # aclk is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "aclk"]]
