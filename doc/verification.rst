@@ -117,10 +117,12 @@ Run               Contents
                   ``rxdat`` ready required high throughout. One port alone on one
                   group. Random DataIDs against a backlog.
 ``credits``       No credits, then credits on two links only, then the third.
-                  Two credits for six writes and single returns. Single writes
-                  from idle with one flit each. Credits returned while idle, read
-                  in ``STATUS``. Counters past 15. At 15, a returned credit added
-                  at the edge of a pick and one edge earlier.
+                  Two credits for six writes and single returns. The four
+                  counterexamples of the Murphi models (see Model
+                  counterexamples). Single writes from idle with one flit each.
+                  Credits returned while idle, read in ``STATUS``. Counters past
+                  15. At 15, a returned credit added at the edge of a pick and
+                  one edge earlier.
 ``errors``        Illegal requests on both ports. Beats with TxnID 40, 63 or bits
                   11 to 6 set, DataID 1 and 3, for a free entry (also one whose
                   write has just left), for an absent beat. Copies 0, 1, 2 and 12 cycles after the first,
@@ -191,6 +193,58 @@ Figure                             Definition
 ``random_dataid_lines_per_cycle``  Lines accepted per cycle with random DataIDs.
 ================================== ===========================================================
 
+Model counterexamples
+---------------------
+
+Each planted fault of the Murphi models (Hematite-WDB models, Murphi models)
+gave a counterexample, and each is replayed at full size in the ``credits``
+run. A scenario starts with no credit and no entry in use, and cycle *t* is
+its first request. An ``lcrdv`` pulse on all three links at *t* - 2 and
+*t* - 1 gives two credits a link, and no credit is returned after a flit.
+Both beats of a full write are sent in one cycle, DataID 0 on port 0 and
+DataID 2 on port 1.
+
+Besides the cycle model, each scenario checks the request, DBID, DBIDResp
+and flit cycle of every write, and that ``mc_req_valid`` is high in the
+listed cycles and low in every other cycle from *t* to the end of the
+window. ``STATUS`` is then read and must be zero, with no live entry and no
+credit left.
+
+===================== ===== ==================================================== ========== ========
+Fault                 *t*   Stimulus                                             Flits      Window
+===================== ===== ==================================================== ========== ========
+clear loses to the    261   port 1 writes line X at *t* (DBID 39) and again at   *t* + 9,   *t* + 20
+row set                     *t* + 5 (DBID 38, in R1 at *t* + 6 when 39 is        *t* + 14
+                            picked). Beats at *t* + 3 and *t* + 8.
+no CAM between the    289   both ports write line X at *t* (DBIDs 0 and 39).     *t* + 11,  *t* + 20
+REQ ports                   Beats of 39 at *t* + 3, of 0 at *t* + 5.             *t* + 12
+no dependency set     317   port 0 writes line X at *t* (DBID 0), port 1 sends   *t* + 13,  *t* + 20
+at allocation               WriteNoSnpPtl, size 5, ``addr[5]`` 0 to line X at    *t* + 14
+                            *t* + 1 (DBID 39). Beat of 39 at *t* + 4, of 0 at
+                            *t* + 7. ``mc_dat1`` of 39 carries data 0, byte
+                            enables 0 and parity all ones.
+pick without a        345   port 0 sends WriteNoSnpPtl, size 5, to three lines   *t* + 10,  *t* + 24
+credit                      at *t*, *t* + 1 and *t* + 2 (DBIDs 0, 1, 2). Beats   *t* + 11,
+                            at *t* + 4 (0) and *t* + 5 (1 on port 0, 2 on port   *t* + 19
+                            1, both DataID 0). One ``lcrdv`` pulse on each link
+                            at *t* + 14.
+===================== ===== ==================================================== ========== ========
+
+The flit cycles follow from the interface document. In the first scenario
+the second write is in R1 in the pick cycle of the first, so it does not
+depend on it, and it takes the last credit. In the last scenario both beats
+of *t* + 5 go to bank group 0, so DBID 2's beat is written a cycle after
+DBID 1's, and the pulse at *t* + 14 gives a credit that a pick can use at
+*t* + 16. With each fault an expected flit is missing or early. The first
+fault leaves DBID 38 waiting for ever with ``STATUS.LIVE`` at 1, and the
+last sends DBID 2 at *t* + 12 without a credit.
+
+The new checks were seen to fail on a bad input. A copy of the bench was
+built with the second request of the first scenario one cycle late, the
+beats of DBID 0 one cycle early in the second and one cycle late in the
+third, and a third credit pulse at *t* in the fourth. Its ``credits`` run
+failed with 14 errors from these checks and 4 from later ``STATUS`` reads.
+
 Results
 -------
 
@@ -205,15 +259,24 @@ Run               Figures
 all runs          ``dbid_latency`` at most 3, ``pick_gap`` at most 39
 ================= ======================================================================
 
-The twelve runs take about 2 s of processor time together in the sign-off
-build, and pass on the synthesised netlist from three random starts and from
-all ones. Together they reach every line and branch of the RTL in the
-sign-off coverage check. The sign-off mutation check caught all 30 mutants drawn
-over all modules and 19 of the 20 in control logic in its default draw, and
-28 and 19 in draw 5. The survivors change bit 28 of ``LINE_COUNT``, the RSP
-queue's pop count during reset, an attribute macro's write address while it
-does not write, and a read handshake that a master keeping to AXI cannot
-reach.
+The twelve runs take 2.1 s of processor time together in the sign-off
+build, of which ``random`` takes 0.76 s, ``chains`` 0.62 s and ``credits``
+0.02 s. Together they reach all 388 lines and 170 branches of the RTL in the
+sign-off coverage check. In its default draw the sign-off mutation check
+caught all 30 mutants drawn over all modules and 19 of the 20 in control
+logic. The gate-level runs and other draws were not repeated with this
+bench.
+
+The survivor below cannot be reached by a short test.
+
+================================== ===============================================
+Mutant                             Reason
+================================== ===============================================
+bit 28 of the ``LINE_COUNT`` sum   The bit first changes after 2\ :sup:`28` lines,
+stuck at 0                         about 0.3 s of ``clk`` time, far beyond any run
+                                   that fits the time budget. ``CLR_COUNTERS``
+                                   only clears, and no register loads a value.
+================================== ===============================================
 
 Readings of the interface document
 ----------------------------------
@@ -232,13 +295,6 @@ choice open.
 * Held outputs are not checked from the cycle after edge *e* + 2 of a reset
   to edge *f* + 2, where the document does not say whether a suppressed flit
   or DBIDResp reaches them.
-
-The Credits rule of the interface document (Hematite-WDB interface,
-Release) states that five credits on each link sustain one line a cycle.
-With credits returned in the cycle after each flit, its timing rules give a
-credit back to the picker six cycles after the pick that took it, so six
-credits are needed. The ``workload`` run gives eight, and measures
-48.0 GB/s when given five.
 
 Port trace
 ----------
