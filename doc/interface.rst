@@ -267,8 +267,10 @@ An entry is *ready* in a cycle when it is allocated, both beats have been
 written (or are absent) by the end of an earlier cycle, every older
 allocated write to the same line has been picked, ``CTRL.REL_EN`` is 1,
 and the memory side holds a credit on each of its three links (the
-credit term). A beat checked legal in D1 is written at the end of D2, so
-its entry can be ready from D3.
+credit term). A beat checked legal in D1 is written at the end of D2 when
+its group's holding queue is empty, so its entry can be ready from D3. A
+beat that waits behind others in the queue is written one cycle later for
+each beat ahead of it.
 
 One ready entry is picked in each cycle P0, round robin. A pointer starts
 at entry 0 after reset. The entry picked is the first ready one at or
