@@ -7,9 +7,7 @@ set ::clock_tree_built 1
 open_corners $out/global.odb constraints/func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -drc_report_iter_step 5 -verbose 1
 write_db $out/routed.odb
 
 # fill every free site; taps stay where they are
