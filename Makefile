@@ -33,7 +33,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_64x64.lef
 
-.PHONY: all synth floorplan global place cts global-route route final views gds signoff clock-report ci front-end fourstate model ci-flow check-floorplan power-sources early clean FORCE
+.PHONY: all synth floorplan global place cts global-route route final views gds signoff clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model ci-flow check-floorplan power-sources early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -129,9 +129,26 @@ clock-report: $(BUILD)/route/final.odb
 		DATABASE=$< CORNER=$$corner $(OPENROAD) $(BUILD)/final/clocks.$$corner.log flow/$(DESIGN)/clock_report.tcl || exit 1; \
 	done
 
+# the project's own checks of the final layout
+FINAL_V := $(BUILD)/final/$(DESIGN).v
+FINAL_SPEF := $(BUILD)/final/$(DESIGN).TT.spef
+OWN_OPENROAD := openroad -exit -no_init -no_splash
+
+vt-share: $(BUILD)/route/final.odb
+	python3 scripts/vt_share.py $<
+
+scan-shift: final
+	tests/scan/run.sh $(FINAL_V) --out build/scripts/scan
+
+idle-power: final
+	tests/power/run.sh $(FINAL_V) --spef $(FINAL_SPEF) --out build/scripts/power
+
+utilization: $(BUILD)/route/final.odb
+	$(OWN_OPENROAD) -db $< scripts/utilization.tcl
+
 # the whole flow from a clean checkout to GDS and sign-off; hours, and
 # never in CI. The project's own checks of the final layout run first.
-PROJECT_CHECKS := clock-report
+PROJECT_CHECKS := clock-report vt-share scan-shift idle-power utilization
 
 signoff: final $(PROJECT_CHECKS)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/full

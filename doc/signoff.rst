@@ -1,10 +1,10 @@
 Hematite-WDB sign-off scripts
 =============================
 
-The sign-off command judges most of ``hn_wdb``. Five short scripts of the
+The sign-off command judges most of ``hn_wdb``. Five short checks of the
 project cover what it leaves out: the share of SLVT cells, a shift
 simulation of the scan chains, idle power against the sustained workload,
-the clock tree by branch, and the utilization of the core and of the
+the clock tree by branch (part of the flow), and the utilization of the core and of the
 control column. Each takes its database or netlist as an argument, prints
 one verdict line with its figure, and exits with 1 when the figure misses
 its limit or when it cannot run. A missing file, a line that cannot be
@@ -111,24 +111,18 @@ rename every such instance alike, each other character becoming
 Clock tree
 ----------
 
-``openroad -exit -no_init -no_splash -db DESIGN.odb
-scripts/clock_report.tcl`` times the database at the slow corner with
+``make clock-report`` runs ``flow/hn_wdb/clock_report.tcl`` on the final
+database at SS, FF and TT, each in a session of its own, with
 ``constraints/func.sdc`` and propagated clocks, extracting parasitics when
-the database is routed and estimating them from placement otherwise. It
-groups the register clock pins by branch, which is the root gate
-(``u_matrix_gate``, ``u_cam_gate``, ``u_line_gate``, ``u_attr_gate``)
-that a pin hangs from, else ``clk`` ungated at the root or the ``aclk``
-tree, and adds the macros' clock pins as a branch of their own. For each
-branch it prints the number of sinks, the least, mean and greatest
-insertion delay and the skew.
-
-The port registers are found from the ports: the endpoints in the fanout
-of every functional input and the start points in the fanin of every
-output (clocks, resets, ``scan_en``, ``test_mode`` and the scan ports
-aside). Each must lie within 55 ps of the mean arrival at the registers of
-its own clock, and the ``aclk`` mean must lie within 30 ps of the ``clk``
-mean. A database whose clock ports still drive more than 100 pins has no
-tree, and the script stops there.
+the database is routed and estimating them otherwise. It groups the
+register clock pins by branch, which is the root gate (``u_matrix_gate``,
+``u_cam_gate``, ``u_line_gate``) that a pin hangs from, else ``clk``
+ungated at the root or the ``aclk`` tree, and adds the macros' clock pins
+as a branch of their own. For each branch it prints the number of sinks,
+the least, mean and greatest insertion delay and the skew. Each port
+register must lie within 55 ps of the mean arrival at the registers of
+its clock, and the ``aclk`` mean within 30 ps of the ``clk`` mean; the
+script stops with an error otherwise.
 
 Utilization
 -----------
@@ -158,18 +152,18 @@ scan                16 chains pass, 8,761 flops in 707      not run (no netlist 
                     (parity 1 on the 579s), 86 on ``aclk``
 idle power          idle 0.96 mW, workload 14.2 mW, 6.8%;   not run
                     both replays match the RTL's outputs
-clock tree          stops: no tree (the ``clk`` port        pass: port registers worst
-                    drives 783 pins)                        +53.2 ps of 1,869; ``aclk``
-                                                            +8.9 ps from ``clk``
-utilization         core 53.6%, control column 49.3%        core 59.4%, control column 54.4%
+clock tree          not run (no tree)                       pass at SS: port registers worst
+                                                            +52.2 ps of 1,141; ``aclk``
+                                                            +10.2 ps from ``clk``
+utilization         core 53.6%, control column 49.4%        core 59.4%, control column 54.1%
 =================== ======================================= ==================================
 
-After the clock tree, insertion delay at the slow corner is 464 ps on
-``clk`` ungated at the root (skew 94 ps), 474 ps behind the line gate
-(71 ps), 476 ps behind the CAM gate (90 ps), 477 ps behind the matrix
-gate (18 ps), 482 ps on ``aclk`` (3 ps) and 503 ps at the macro clock
-pins (40 ps). The attribute gate clocks only the two attribute macros, so
-it appears under the macro clock pins.
+After the clock tree, mean insertion delay at the slow corner is 436 ps
+on ``clk`` ungated at the root (skew 88 ps), 440 ps behind the line gate
+(65 ps), 443 ps behind the CAM gate (83 ps), 446 ps behind the matrix gate
+(16 ps), 451 ps on ``aclk`` (4 ps) and 469 ps at the macro clock pins
+(33 ps). The attribute gate clocks only the two attribute macros, so it
+appears under the macro clock pins.
 
 Failures seen
 -------------
@@ -192,7 +186,9 @@ idle power          the placed netlist with the ENA pins of the four root gates 
                     high: idle 1.42 mW against 14.18 mW, 10.0%, which still passes;
                     the comparison step given the two reports swapped: 996.8%, FAIL;
                     a SPEF that does not exist: FAIL before any run
-clock tree          the placed database, which has no tree: FAIL, no clock tree
+clock tree          the database after the clock tree, before the tree was balanced
+                    against the capture gates: FAIL, 4 port-path clock pins (the DAT
+                    capture gates) more than 55 ps from the mean (worst -172.4 ps)
 utilization         the placed database with 3,000 buffers added in the control
                     column: control column 85.2%, FAIL; no database given: FAIL
 =================== ====================================================================

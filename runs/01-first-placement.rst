@@ -43,7 +43,7 @@ change gave was not measured separately.
    cell area 7032.4 um2, utilization 53.6%
    flavours LVT 43003, RVT 8160, SLVT 0 (0.0%)
    setup WNS 105.7 ps, TNS 0.0 ps, hold WNS -8.3 ps
-   control column density 49.3%
+   control column density 49.3%   (west part only, see Density)
 
 Worst setup path of each group of units in run 3 (``place.units.txt``):
 
@@ -63,8 +63,12 @@ cells, of which 6 are buffers added by repair for fanout.
 Density
 -------
 
-The control column held 48.5% in run 1 and 49.3% in run 3, below the 55%
-set for the first placement. The core as a whole is at 53.6%.
+The control column holds 49.4% in run 3, below the 55% set for the first
+placement, and the core as a whole 53.6% (``scripts/utilization.tcl`` on
+the placed database). The figures first printed by the flow, 48.5% for
+run 1 and 49.3% for run 3, covered only the part of the column west of
+the attribute macros, because the region was bounded by the first macro
+east of slice 1. The region now ends at slice 2, as the plan draws it.
 
 .. image:: place.png
 

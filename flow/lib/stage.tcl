@@ -150,11 +150,13 @@ proc report_stage {folder name} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $folder/$name.hold.txt
 }
 
-# between the slice-1 and slice-2 macro columns
+# between the slice-1 and slice-2 data columns; the attribute macros
+# stand inside the column and do not bound it
 proc control_column {} {
   set edges {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {[string match *attr* [$inst getName]]} continue
     set box [$inst getBBox]
     dict set edges [$box xMin] [$box xMax]
   }
@@ -162,9 +164,6 @@ proc control_column {} {
   set core [[ord::get_db_block] getCoreArea]
   set left [dict get $edges [lindex $columns 1]]
   set right [lindex $columns 2]
-  foreach x [lrange $columns 2 end] {
-    if {$x > $left + 20000} { set right $x; break }
-  }
   return [list $left [$core yMin] $right [$core yMax]]
 }
 
