@@ -355,3 +355,25 @@ At 8,761 flops, 16 chains cannot keep to the 500 flops first planned, so
 the limit is 580 flops a chain. In ``shift`` both clocks run at 100 MHz
 from the tester, and every port has 4,000 ps of the cycle outside the
 block each way.
+
+Verification
+------------
+
+The interface document is the specification that every model and bench
+is written from. Two Murphi models check the ordering rules at three
+entries and two lines, where requests collide on a line, a port and an
+entry: a message model of requesters, buffer and memory side, and a cycle
+model of the tracker pipeline with its set-aside entries, CAM, dependency
+matrix, pick and free vector. Neither found a fault in the rules as
+written. Writing them settled the credit round trip at six cycles (with
+credits returned in the cycle after each flit), which the interface now
+states, and each planted fault's counterexample is a scenario of the
+bench's ``credits`` run (Hematite-WDB models; Hematite-WDB verification).
+
+A cycle-level reference model in Python computes every output from the
+inputs of a port trace, and is compared with the RTL's trace of every
+bench run. The self-checking testbench, written from the interface
+document apart from the RTL, has twelve runs, among them the sustained
+workload that gives the throughput figures and the activity for power. A
+port-trace comparison runs every bench run on two RTL revisions, and is
+run after every restructuring of the RTL.
