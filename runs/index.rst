@@ -12,6 +12,8 @@ Overflow and DRC count are given once the design is routed.
 1   first synthesis and placement      5863043  placed    +55.4   0       -7.0      -         -         7,029.5 um2
 2   ``ENTRIES`` = 39, for size only    0c6f2ba  placed    +38.6   0       -7.4      -         -         6,789 um2
 3   pick loop shortened                0c6f2ba  placed    +105.7  0       -8.3      -         -         7,032.4 um2
+4   clock tree and repair              0c6f2ba  cts       +32.2   0       +3.6      -         -         8,097 um2
+5   global route and repair            0c6f2ba  grt       +11.5   0       -16.9     0         -         8,196 um2
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -21,3 +23,5 @@ Records
   first placed timing.
 * ``02-flow-checks.rst``: the flow's own checks, each seen failing on a
   damaged input.
+* ``03-clock-tree-and-global-route.rst``: runs 4 and 5, the tree by
+  branch, the hold buffers and the macro hold miss.
