@@ -67,8 +67,9 @@ write address:
    g_bank[1]...lane[0].u_data.write_address[5] at 232.8 ps -> u_macro/waddr_in[5];
    u_macro/wclk at 341.5 ps; library hold time 50.0; slack -16.9
 
-The macro clock pins arrive about 110 ps after their write registers at
-FF, and the macro's 50 ps hold time comes on top. The fix is to balance
+At FF the macro's write clock arrives at 341.5 ps, after the write address
+has already changed at 232.8 ps, and the macro's 50 ps hold time comes on
+top. The fix is to balance
 each macro's clock to the latency of its write registers, as ``aclk`` is
 balanced, before more hold buffers.
 
