@@ -33,7 +33,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_64x64.lef
 
-.PHONY: all synth floorplan global place cts global-route route final views gds signoff clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model ci-flow check-floorplan power-sources early clean FORCE
+.PHONY: all synth floorplan global place cts global-route route final views gds signoff clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -164,6 +164,16 @@ fourstate:
 
 model:
 	model/run_murphi.sh
+
+# the reference model against the hand-written cases and every bench run
+model-compare:
+	python3 scripts/model_compare.py tests/cases
+	python3 scripts/model_compare.py --run all
+
+# every bench run on two revisions (FIRST, default HEAD; SECOND, default the
+# working tree), port traces compared cycle for cycle
+trace-compare:
+	python3 scripts/trace_compare.py $(FIRST) $(SECOND)
 
 ci-flow: $(BUILD)/place/global.odb
 	$(OPENROAD) $(BUILD)/place/checks.log flow/$(DESIGN)/checks.tcl
