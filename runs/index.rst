@@ -4,6 +4,8 @@ Hematite-WDB runs
 Every run that decided something, in order. Timing is at the slow corner
 (SS) with scan flops, clock gates, 5% derates and 33 ps of uncertainty.
 Before the clock tree, clocks are ideal and hold figures mean little.
+Run 6 is timed at SS only, with extracted parasitics. Its DRC count is
+the router's own; the sign-off DRC deck has not run.
 Overflow and DRC count are given once the design is routed.
 
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
@@ -14,6 +16,7 @@ Overflow and DRC count are given once the design is routed.
 3   pick loop shortened                0c6f2ba  placed    +105.7  0       -8.3      -         -         7,032.4 um2
 4   clock tree and repair              0c6f2ba  cts       +32.2   0       +3.6      -         -         8,097 um2
 5   global route and repair            0c6f2ba  grt       +11.5   0       -16.9     0         -         8,196 um2
+6   detailed route, fill, final        0c6f2ba  routed    +248.6  0       -37.6     0         0 router  8,196 um2
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -25,3 +28,5 @@ Records
   damaged input.
 * ``03-clock-tree-and-global-route.rst``: runs 4 and 5, the tree by
   branch, the hold buffers and the macro hold miss.
+* ``04-first-route.rst``: run 6, detailed route, fill and the first
+  extracted timing.
