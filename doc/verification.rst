@@ -341,4 +341,4 @@ Not checked
 * Clock periods other than the one each run is given, and ``aclk`` edges on
   odd ``clk`` edges.
 
-Known misses are listed in ``tb/pending``. The list is empty.
+Known misses are listed in ``signoff/pending``, the one list of open items of the project. It holds no bench row.
