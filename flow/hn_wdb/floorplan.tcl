@@ -52,14 +52,6 @@ proc macro_role {name} {
   error "$name: no place in the floorplan"
 }
 
-proc macro_insts {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend found $inst }
-  }
-  return $found
-}
-
 # west to east: slice 0 (mirrored, pins east), channel, slice 1, control
 # column, slice 2 (mirrored), channel, slice 3, channel, slice 4; channels
 # are measured macro edge to macro edge

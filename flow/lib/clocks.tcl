@@ -19,14 +19,6 @@ proc gate_branch {inst} {
   return [lindex [split [$inst getName] .] 0]
 }
 
-proc macro_insts {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend found $inst }
-  }
-  return $found
-}
-
 # the branch of a clock net: the root gate above it, else the port
 proc net_branch {net} {
   set name [$net getName]

@@ -150,6 +150,14 @@ proc report_stage {folder name} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $folder/$name.hold.txt
 }
 
+proc macro_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend found $inst }
+  }
+  return $found
+}
+
 # between the slice-1 and slice-2 data columns; the attribute macros
 # stand inside the column and do not bound it
 proc control_column {} {
