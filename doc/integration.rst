@@ -68,10 +68,22 @@ adds to it and must be budgeted at the chip level.
 Software
 --------
 
+After every core reset, power-up included, the block takes no request
+until software sets ``CTRL.REQ_EN``. Software must first wait until the
+mesh holds no beat for a DBID given before the reset, and then clear
+``ERR_STATUS``, since such beats set ``BAD_BEAT`` as they are discarded.
+
 In this revision ``CTRL.CREDIT_RESERVE`` reads 1 and ignores writes, and
-software must write it only with 1. The memory controller must give each
-memory-side link at least six credits for the block to release one line a
-cycle.
+software must write it only with 1.
+
+Memory controller
+-----------------
+
+The controller must give each memory-side link at least six credits for
+the block to release one line a cycle. It may pulse ``lcrdv`` only while
+``mc_link_active`` is high. When ``mc_link_active`` falls, every credit
+that it had given is lost, and it gives them again from the first cycle
+in which ``mc_link_active`` is high.
 
 Scan
 ----

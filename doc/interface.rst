@@ -32,7 +32,8 @@ reset. The node-ID fields (``txrspN_srcid``, ``mc_req_srcid`` and
 The memory side uses CHI link credits instead of ``ready``. A flit is sent
 by holding ``valid`` high for one cycle, and the block sends a flit only
 while it holds a credit for that link. A one-cycle pulse on ``lcrdv``
-returns one credit.
+returns one credit. ``mc_link_active`` tells the memory controller when
+the three links can take credits.
 
 ``ENTRIES`` is 40. DBIDs run from 0 to ``ENTRIES`` - 1 and travel in 6-bit
 fields.
@@ -102,6 +103,15 @@ Port        Dir   Width  Function
 ``txnid``   out   12     the request's ``txnid``
 ``dbid``    out   6      the tracker entry given to the request
 =========== ===== ====== ========================================================
+
+Memory-side link state (south edge)
+
+==================== ===== ====== ===============================================
+Port                 Dir   Width  Function
+==================== ===== ====== ===============================================
+``mc_link_active``   out   1      the three memory-side links are out of reset
+                                  and count every ``lcrdv`` pulse
+==================== ===== ====== ===============================================
 
 Memory REQ link (south edge, prefix ``mc_req_``)
 
@@ -294,9 +304,11 @@ Same-line order
    so same-line flits can leave in consecutive cycles.
 
 Credits
-   Each link has a credit counter of 4 bits, zero after reset. An
-   ``lcrdv`` pulse sampled at the end of cycle C adds one credit at the end
-   of cycle C+1, so it can be used for a pick in cycle C+2. A credit that
+   Each link has a credit counter of 4 bits, zero after reset. The memory
+   controller may pulse ``lcrdv`` only in cycles in which
+   ``mc_link_active`` is high, and a pulse in any other cycle is dropped.
+   An ``lcrdv`` pulse sampled at the end of cycle C adds one credit at the
+   end of cycle C+1, so it can be used for a pick in cycle C+2. A credit that
    would take a counter past 15 is dropped and sets
    ``ERR_STATUS.CREDIT_OVF``. A credit taken by a pick and one added by
    ``lcrdv`` at the same edge cancel.
@@ -318,6 +330,7 @@ Two beats for one group in one cycle             Both written, port 0's one cycl
 Same beat on both DAT ports in one cycle         Port 0's is taken, port 1's is illegal.
 Same beat again after it was taken               Illegal, wherever the first copy is in the pipeline.
 Beat for an entry that is free or picked         Illegal.
+Beat for a DBID given before a core reset        Illegal while ``REQ_EN`` is still 0 after the reset.
 Pick and allocation of the same line, one cycle  The new entry does not wait for the picked one.
 Pick and reuse of the same entry                 The entry can be allocated from P2, and its DBID
                                                  appears in a DBIDResp from P3, the cycle in which the
@@ -355,7 +368,7 @@ Offset Register       Type  Fields
 ======= ================== ===== =====================================================
 Bits    Field              Reset Function
 ======= ================== ===== =====================================================
-[0]     ``REQ_EN``         1     0 holds both ``rxreqN_ready`` low
+[0]     ``REQ_EN``         0     0 holds both ``rxreqN_ready`` low
 [1]     ``REL_EN``         1     0 stops picks
 [5:4]   ``CREDIT_RESERVE`` 1     reads as 1 and ignores writes in this revision; see
                                  below
@@ -415,10 +428,20 @@ Core reset
    From edge *e* + 2 to the end of the reset, the outputs that hold their
    value while ``valid`` is low may change.
 
-   A core reset loses every write in flight and every credit. Requesters
-   must not send beats for DBIDs given before the reset. The memory-side
-   links are reset with the core: their counters are zero, and credits
-   count only from pulses sampled at edge *f* + 3 or later.
+   A core reset loses every write in flight and every credit.
+   ``mc_link_active`` is low from the cycle after edge *e* + 2, and the
+   memory controller then takes back every credit that it had given. It
+   is high again from the cycle after edge *f* + 2, the first cycle in
+   which an ``lcrdv`` pulse counts, and the controller gives its credits
+   again from that cycle.
+
+   ``CTRL.REQ_EN`` is 0 after a core reset, so no request is taken until
+   software sets it. Beats for DBIDs given before the reset may still
+   arrive, because the mesh can hold them while ``ready`` is low. The DAT
+   ports take them after the reset, and each is illegal, since no entry is
+   allocated, and sets ``ERR_STATUS.BAD_BEAT``. Software sets ``REQ_EN``
+   only once the mesh holds no beat sent before the reset, so that an old
+   beat can never be taken as data of a new write.
 
    The register slave raises no address ready in an ``aclk`` cycle that
    starts at a ``clk`` edge from *e* + 2 to *f* + 2. A register write that

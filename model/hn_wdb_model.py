@@ -27,6 +27,7 @@ def _port_list():
     for n in (0, 1):
         ports += [(f"txrsp{n}_valid", 1, "out"), (f"txrsp{n}_ready", 1, "in")]
         ports += [(f"txrsp{n}_{name}", width, "out") for name, width in RSP_FIELDS]
+    ports += [("mc_link_active", 1, "out")]
     ports += [("mc_req_valid", 1, "out"), ("mc_req_lcrdv", 1, "in")]
     ports += [(f"mc_req_{name}", width, "out") for name, width in MC_REQ_FIELDS]
     for n in (0, 1):
@@ -93,7 +94,7 @@ class Core:
         self.flit_last = (0, {"opcode": 0, "addr": 0, "size": 0, "ns": 0, "memattr": 0, "qos": 0},
                           [(0, 0, 0), (0, 0, 0)])
         self.rsp_last = [(0, 0, 0), (0, 0, 0)]
-        self.req_en = 1
+        self.req_en = 0
         self.rel_en = 1
         self.hn_id = 0
         self.mc_id = 0
@@ -198,6 +199,7 @@ class HnWdb:
     def _core_outputs(self, out):
         core = self.core
         off = core.ports_off
+        out["mc_link_active"] = int(not off)
         for n in (0, 1):
             out[f"rxreq{n}_ready"] = core.req_ready[n]
             out[f"rxdat{n}_ready"] = core.dat_ready
@@ -315,7 +317,7 @@ class HnWdb:
 
     def _core_reset(self):
         core = self.core = Core()
-        core.req_ready = [1, 1]
+        core.req_ready = [0, 0]
         core.dat_ready = 1
 
     def _core_edge(self, inputs, out):

@@ -62,6 +62,7 @@ module hn_wdb #(
   output logic [11:0]  txrsp1_txnid,
   output logic [5:0]   txrsp1_dbid,
 
+  output logic         mc_link_active,
   output logic         mc_req_valid,
   input  logic         mc_req_lcrdv,
   output logic [6:0]   mc_req_opcode,
@@ -144,6 +145,11 @@ module hn_wdb #(
   assign reg_reset = test_mode ? ~aresetn : reg_main;
 
   assign scan_out = '0;
+
+  // memory-side links take credits from the cycle after this rises
+  always_ff @(posedge clk) begin
+    mc_link_active <= ~core_reset_early;
+  end
 
   // unit interconnect
   logic [1:0]              request_valid;

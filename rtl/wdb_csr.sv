@@ -59,7 +59,7 @@ module wdb_csr (
   assign clear_counters = write_ctrl & write_bytes[1] & write_data[8];
 
   // control, with REQ_EN ahead of its register for the REQ ready terms
-  assign req_enable_next = rst ? 1'b1 : (write_ctrl & write_bytes[0]) ? write_data[0] : req_enable;
+  assign req_enable_next = rst ? 1'b0 : (write_ctrl & write_bytes[0]) ? write_data[0] : req_enable;
 
   always_ff @(posedge clk) begin
     req_enable <= req_enable_next;

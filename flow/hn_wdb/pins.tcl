@@ -92,7 +92,7 @@ place_span [side_lane {rxdat0 rxdat1}] north $s4 $right
 # south: memory-side DAT lanes, then REQ below the control column
 set south_control [concat \
   [ports mc_dat0_valid] [ports mc_dat0_lcrdv] [ports mc_dat0_txnid*] \
-  [ports mc_req_*] \
+  [ports mc_link_active] [ports mc_req_*] \
   [ports mc_dat1_valid] [ports mc_dat1_lcrdv] [ports mc_dat1_txnid*]]
 place_span [lane {mc_dat0 mc_dat1} data 0 64] south $s0 $s1
 place_span [lane {mc_dat0 mc_dat1} data 64 64] south $s1 $control_left
