@@ -10,6 +10,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# scan_en tree
+# case analysis holds scan_en low here and repair passes over a constant
+# net, so the case is lifted for a second pass and set again after it
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 report_design_area
 

@@ -135,38 +135,84 @@ proc location {inst} {
 }
 
 # a band is walked east along its upper half and back west along its lower
-# half, so that each chain starts and ends near the scan pins on the west edge
-proc serpentine {flops} {
+# half, so that each band starts and ends near the scan pins on the west edge
+proc serpentine {units} {
   set ranked {}
-  foreach inst $flops {
-    lassign [location $inst] x y
-    lappend ranked [list $inst $x $y]
+  foreach unit $units {
+    lassign [location [lindex $unit 0]] x y
+    lappend ranked [list $unit $x $y]
   }
   set ranked [lsort -integer -decreasing -index 2 $ranked]
   set half [expr {([llength $ranked] + 1) / 2}]
   set upper [lsort -integer -increasing -index 1 [lrange $ranked 0 [expr {$half - 1}]]]
   set lower [lsort -integer -decreasing -index 1 [lrange $ranked $half end]]
   set order {}
-  foreach item [concat $upper $lower] { lappend order [lindex $item 0] }
+  foreach item [concat $upper $lower] { lappend order {*}[lindex $item 0] }
   return $order
 }
 
-proc bands {flops count} {
-  set ranked {}
-  foreach inst $flops {
-    lappend ranked [list $inst [lindex [location $inst] 1]]
+# the root clock gate above a flop, else the port of its clock; flops of
+# one branch share the top of the tree, so their skew stays small
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set branch ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      if {$branch ne ""} { return $branch }
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set cell [$driver getInst]
+    set name [[$cell getMaster] getName]
+    if {[string match ICG* $name]} {
+      if {[regexp {^(u_\w+_gate)\.u_icg$} [$cell getName] -> gate]} { set branch $gate }
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
   }
-  set ranked [lsort -integer -decreasing -index 1 $ranked]
-  set total [llength $ranked]
-  set result {}
-  for {set band 0} {$band < $count} {incr band} {
-    set first [expr {$band * $total / $count}]
-    set last [expr {($band + 1) * $total / $count - 1}]
-    set members {}
-    foreach item [lrange $ranked $first $last] { lappend members [lindex $item 0] }
-    lappend result $members
+  return ""
+}
+
+# branches one after another, each cut into horizontal bands that end
+# where a chain ends, so that a chain leaves its branch at most once
+proc branch_chains {branches count} {
+  set total 0
+  dict for {branch units} $branches {
+    foreach unit $units { incr total [llength $unit] }
   }
-  return $result
+  set chains {}
+  set chain {}
+  set placed 0
+  set cut [expr {$total / $count}]
+  dict for {branch units} $branches {
+    set ranked {}
+    foreach unit $units { lappend ranked [list $unit [lindex [location [lindex $unit 0]] 1]] }
+    set ranked [lsort -integer -decreasing -index 1 $ranked]
+    set index 0
+    while {$index < [llength $ranked]} {
+      set band {}
+      while {$index < [llength $ranked] && $placed < $cut} {
+        set unit [lindex $ranked $index 0]
+        lappend band $unit
+        incr placed [llength $unit]
+        incr index
+      }
+      lappend chain {*}[serpentine $band]
+      if {$placed >= $cut && [llength $chains] < $count - 1} {
+        lappend chains $chain
+        set chain {}
+        set cut [expr {([llength $chains] + 1) * $total / $count}]
+      }
+      if {[llength $chains] == $count - 1} { set cut $total }
+    }
+  }
+  lappend chains $chain
+  return $chains
 }
 
 proc stitch {chain index} {
@@ -211,30 +257,39 @@ proc scan_stitch {clocks async_ports count limit file} {
   set seconds {}
   dict for {first second} $pairs { lappend seconds [$second getName] }
 
-  set domains [dict create $core {} $registers {}]
+  set branches [dict create]
+  set last {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_scan_flop $inst]} continue
     if {[$inst getName] in $seconds} continue
     set root [clock_root $inst]
-    if {![dict exists $domains $root]} { error "[$inst getName]: clock root '$root' is neither $core nor $registers" }
-    dict lappend domains $root $inst
+    if {$root ni [list $core $registers]} { error "[$inst getName]: clock root '$root' is neither $core nor $registers" }
+    set unit [list $inst]
+    if {[dict exists $pairs [$inst getName]]} { lappend unit [dict get $pairs [$inst getName]] }
+    if {$root eq $registers} {
+      lappend last $unit
+    } else {
+      dict lappend branches [clock_branch $inst] $unit
+    }
   }
 
-  set chains [bands [dict get $domains $core] [expr {$count - 1}]]
-  lappend chains [dict get $domains $registers]
+  set ordered [dict create]
+  foreach branch [lsort [dict keys $branches]] { dict set ordered $branch [dict get $branches $branch] }
+  set chains [branch_chains $ordered [expr {$count - 1}]]
+  lappend chains [serpentine $last]
 
   set handle [open $file w]
   set index 0
   set lengths {}
-  foreach members $chains {
-    set chain {}
-    foreach inst [serpentine $members] {
-      lappend chain $inst
-      if {[dict exists $pairs [$inst getName]]} { lappend chain [dict get $pairs [$inst getName]] }
-    }
+  foreach chain $chains {
     if {[llength $chain] > $limit} { puts "WARNING: chain $index has [llength $chain] flops, more than $limit" }
     stitch $chain $index
-    puts $handle "chain $index [llength $chain] [clock_root [lindex $chain 0]]"
+    set names {}
+    foreach inst $chain {
+      set branch [clock_branch $inst]
+      if {$branch ni $names} { lappend names $branch }
+    }
+    puts $handle "chain $index [llength $chain] [clock_root [lindex $chain 0]] [join $names ,]"
     lappend lengths [llength $chain]
     incr index
   }
