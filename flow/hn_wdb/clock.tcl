@@ -97,17 +97,57 @@ proc hang_macro {inst input master} {
   return $buffer
 }
 
-# data macros: a sibling of the nearest leaf buffer of their branch, so
-# that they see the registers' latency
+# registers that launch into a macro's data, address and enable pins
+proc feeding_registers {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] in {wclk rclk}} continue
+    lappend pins [sta::find_pin [$iterm getName]]
+  }
+  set found {}
+  foreach cell [get_fanin -to $pins -flat -only_cells -startpoints_only] {
+    set register [sta::sta_to_db_inst $cell]
+    if {[$register findITerm CLK] ne "NULL"} { lappend found $register }
+  }
+  return $found
+}
+
+# leaf buffers of a branch that clock any of these registers
+proc feeding_leaves {registers branch_leaves} {
+  set found {}
+  foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] in $branch_leaves} { lappend found [$iterm getInst] }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# data macros: a sibling of the leaf buffer that clocks their write
+# registers, so that the macro clock sees the same latency as the
+# registers; the write address otherwise changes before the macro's 50 ps
+# hold window has closed. The nearest leaf of the branch stands in where no
+# leaf of the branch clocks them.
 set attr_macros {}
+set macro_registers {}
 foreach inst [macro_insts] {
   set branch [dict get $macro_branch [$inst getName]]
   if {![dict exists $leaves $branch]} {
     lappend attr_macros $inst
     continue
   }
+  set registers [feeding_registers $inst]
+  dict set macro_registers [$inst getName] $registers
+  set candidates [feeding_leaves $registers [dict get $leaves $branch]]
+  if {![llength $candidates]} {
+    puts "[$inst getName]: no leaf of $branch clocks its [llength $registers] registers, nearest leaf taken"
+    set candidates [dict get $leaves $branch]
+  }
   lassign [pin_centre [$inst findITerm wclk]] x y
-  set leaf [nearest [dict get $leaves $branch] $x $y]
+  set leaf [nearest $candidates $x $y]
   hang_macro $inst [[$leaf findITerm A] getNet] [$leaf getMaster]
 }
 
@@ -174,9 +214,8 @@ proc delay_root {net sinks target corner} {
 # the capture gates of the ports move up their clock path, past the
 # delays that balanced them, until their registers lead the mean by
 # port_lead; input hold is then met without buffers on every port bit
-proc hoist_gate {gate registers target corner} {
-  set excess [expr {[mean [latencies $registers $corner]] - $target}]
-  set clock_pin [$gate findITerm CLK]
+proc hoist {clock_pin sinks target corner} {
+  set excess [expr {[mean [latencies $sinks $corner]] - $target}]
   set arrival [pin_latency [sta::find_pin [$clock_pin getName]] $corner]
   set net [$clock_pin getNet]
   set best $net
@@ -197,7 +236,7 @@ proc hoist_gate {gate registers target corner} {
     if {$saved > $excess} break
   }
   if {$best ne [$clock_pin getNet]} {
-    puts [format "%s: %.1f ps late, moves to %s" [$gate getName] $excess [$best getName]]
+    puts [format "%s: %.1f ps late, moves to %s" [$clock_pin getName] $excess [$best getName]]
     $clock_pin disconnect
     $clock_pin connect $best
   }
@@ -215,7 +254,23 @@ proc core_mean {corner} {
 set target [expr {[core_mean slow] - $port_lead}]
 foreach gate [$block getInsts] {
   if {![is_clock_gate $gate] || ![string match $capture_gates [$gate getName]]} continue
-  hoist_gate $gate [subtree_registers [[$gate findITerm GCLK] getNet]] $target slow
+  hoist [$gate findITerm CLK] [subtree_registers [[$gate findITerm GCLK] getNet]] $target slow
+}
+estimate_parasitics -placement
+
+# a data macro's buffer stands beside the macro, away from the leaf net it
+# taps, which leaves the macro about a stage behind its registers; the
+# buffer moves up the tree to the mean of the macro's own registers
+update_arrivals
+dict for {name registers} $macro_registers {
+  set inst [$block findInst $name]
+  set clock_net [[$inst findITerm wclk] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  set sinks [lmap pin {wclk rclk} { sta::find_pin [[$inst findITerm $pin] getName] }]
+  set pins [lmap register $registers { sta::find_pin [[$register findITerm CLK] getName] }]
+  hoist [$buffer findITerm A] $sinks [mean [latencies $pins slow]] slow
 }
 estimate_parasitics -placement
 
@@ -231,6 +286,23 @@ foreach inst $attr_macros {
 delay_root [$attr_net getName] $attr_pins $target slow
 detailed_placement
 write_db $out/tree.odb
+
+# each data macro against its own registers
+update_arrivals
+set handle [open $out/macros.txt w]
+dict for {name registers} $macro_registers {
+  set inst [$block findInst $name]
+  set clock_pin [sta::find_pin [[$inst findITerm wclk] getName]]
+  set pins [lmap register $registers { sta::find_pin [[$register findITerm CLK] getName] }]
+  set line $name
+  foreach corner {slow fast} {
+    set macro [pin_latency $clock_pin $corner]
+    set mean [mean [latencies $pins $corner]]
+    append line [format " %s %.1f ps, registers %.1f ps (%+.1f)" $corner $macro $mean [expr {$macro - $mean}]]
+  }
+  puts $handle $line
+}
+close $handle
 
 # timing against the tree, at both corners
 set ::clock_tree_built 1
