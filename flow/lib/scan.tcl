@@ -151,8 +151,8 @@ proc serpentine {units} {
   return $order
 }
 
-# the root clock gate above a flop, else the port of its clock; flops of
-# one branch share the top of the tree, so their skew stays small
+# the root clock gate above a flop, else the port of its clock; chains kept
+# to one branch avoid the spread of arrivals between branches
 proc clock_branch {inst} {
   set net [[$inst findITerm CLK] getNet]
   set branch ""
