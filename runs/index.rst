@@ -17,6 +17,8 @@ Overflow and DRC count are given once the design is routed.
 4   clock tree and repair              0c6f2ba  cts       +32.2   0       +3.6      -         -         8,097 um2
 5   global route and repair            0c6f2ba  grt       +11.5   0       -16.9     0         -         8,196 um2
 6   detailed route, fill, final        0c6f2ba  routed    +248.6  0       -37.6     0         0 router  8,196 um2
+7   scan order by branch, scan_en tree 0c6f2ba  cts       +31.7   0       -8.9      -         -         59.7% core
+8   macro buffers moved up the tree    0c6f2ba  cts       +31.7   0       -8.9      -         -         59.1% core
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -30,3 +32,7 @@ Records
   branch, the hold buffers and the macro hold miss.
 * ``04-first-route.rst``: run 6, detailed route, fill and the first
   extracted timing.
+* ``05-scan-order-and-macro-clocks.rst``: runs 7 and 8 (A and B there),
+  chains stitched by clock branch, the ``scan_en`` tree and the data
+  macros' clocks moved to their own registers' latency. Runs 7 and 8 give
+  utilization in place of cell area.
