@@ -61,11 +61,22 @@ set_output_delay {*}$registers -max 1100 $axi_out
 set_output_delay {*}$registers -min 0 $axi_out
 
 # test ports, quiet in this mode
-set test_in [get_ports {scan_en test_mode scan_in*}]
+# chain 15 holds the aclk flops, so its two pins are timed from aclk
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_chain_in "scan_in\[$chain\]"
+  lappend core_chain_out "scan_out\[$chain\]"
+}
+set test_in [get_ports [concat scan_en test_mode $core_chain_in]]
 set_input_delay {*}$core -max 555 $test_in
 set_input_delay {*}$core -min 0 $test_in
-set_output_delay {*}$core -max 555 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 555 [get_ports $core_chain_out]
+set_output_delay {*}$core -min 0 [get_ports $core_chain_out]
+set_input_delay {*}$registers -max 555 [get_ports {scan_in[15]}]
+set_input_delay {*}$registers -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$registers -max 555 [get_ports {scan_out[15]}]
+set_output_delay {*}$registers -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # timed from the clock edge at the pin, not from the tree's mean, because

@@ -35,15 +35,24 @@ set registers [at_mean_arrival aclk]
 # tester budget
 # the tester drives and strobes every pin through the pads and the chip's
 # wiring; 4,000 ps of each 10,000 ps cycle is left to that on each side
-set core_in [get_ports -filter "direction == input" {rxreq* rxdat* txrsp*_ready mc_*_lcrdv scan_en test_mode scan_in* rst_n}]
-set core_out [get_ports -filter "direction == output" {rxreq*_ready rxdat*_ready txrsp* mc_* scan_out*}]
+# chain 15 holds the aclk flops, so its two pins go with the register slave
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_chain_in "scan_in\[$chain\]"
+  lappend core_chain_out "scan_out\[$chain\]"
+}
+set core_in [concat [get_ports -filter "direction == input" {rxreq* rxdat* txrsp*_ready mc_*_lcrdv scan_en test_mode rst_n}] \
+  [get_ports $core_chain_in]]
+set core_out [concat [get_ports -filter "direction == output" {rxreq*_ready rxdat*_ready txrsp* mc_*}] \
+  [get_ports $core_chain_out]]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-set axi_in [get_ports -filter "direction == input" {s_axi_* aresetn}]
-set axi_out [get_ports -filter "direction == output" s_axi_*]
+set axi_in [get_ports -filter "direction == input" {s_axi_* aresetn scan_in[15]}]
+set axi_out [get_ports -filter "direction == output" {s_axi_* scan_out[15]}]
 set_input_delay {*}$registers -max 4000 $axi_in
 set_input_delay {*}$registers -min 0 $axi_in
 set_output_delay {*}$registers -max 4000 $axi_out
