@@ -144,3 +144,68 @@ runs of the testbench (Hematite-WDB verification).
        share. ``ENTRIES`` = 32 would still leave about 520 a chain.
      - floorplan check (chain count, length and clock of each chain);
        scan shift simulation through every chain
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found four more
+cases. Rows 14 and 15 changed the interface. Rows 16 and 17 were already
+met by the design as built and gained a directed check each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Credits lost around a core reset. ``lcrdv`` has no ready and no
+       output showed when the core had left reset. A memory controller
+       that leaves reset two cycles earlier and grants four credits at
+       once loses two into registers still in reset, and believes that
+       it has granted four. With fewer credits than the pick needs, no
+       line ever leaves.
+     - serious
+     - A registered output, ``mc_link_active``, is high from the first
+       cycle in which ``lcrdv`` counts. The controller pulses ``lcrdv``
+       only while it is high and takes back every credit when it falls.
+     - ``core_reset`` and ``credits`` (a credit in the first cycle of
+       ``mc_link_active``, pulses while it is low dropped, its edges to
+       the cycle in mid-traffic and in test mode); model cases
+   * - 15
+     - Old beat taken as data of a new write after a core reset. A beat
+       for DBID 0 waits in the mesh while ``ready`` is low. After the
+       reset a new request is given entry 0 and the old beat arrives
+       while DataID 0 is expected, so it is written, the new owner's own
+       beat is rejected as a duplicate, and the line leaves with the wrong
+       data.
+     - serious
+     - ``CTRL.REQ_EN`` is 0 after a core reset. The DAT ports take and
+       discard old beats as illegal, and software sets ``REQ_EN`` once the
+       mesh has drained.
+     - ``core_reset`` (an old beat held through the reset, taken in the
+       first cycle after it and discarded, then a new write given the
+       same DBID leaves with its own data)
+   * - 16
+     - Attribute write enable left high behind a stopped clock, so the
+       read of a word in P1 meets a write of the same word.
+     - serious
+     - None needed. The attribute macros' write enables are registered on
+       the free-running clock with a reset and are high in R2 alone; only
+       the address and data registers sit on the CAM branch.
+     - an assertion in every bench run that no macro writes and reads one
+       word at the same edge; ``partial`` (a lone request from idle, then
+       its pick)
+   * - 17
+     - Parity of an absent beat undefined. An entry reused by a 32-byte
+       write keeps the earlier line's parity in the absent beat's word.
+     - moderate
+     - None needed. The interface states odd byte parity, and an absent
+       beat leaves with data 0, byte enables 0 and parity all ones, which
+       the egress registers force.
+     - ``partial`` (an entry used by a full line and then by a one-beat
+       write, each half); every flit's parity checked on all 32 bytes of
+       both links
