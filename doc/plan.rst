@@ -165,9 +165,9 @@ document states cycle by cycle. In ``test_mode`` the reset pins drive both
 signals directly, so the tester controls reset during capture.
 
 ``mc_link_active`` is the inverted early reset, registered in ``hn_wdb`` on
-the free-running clock. It therefore rises with the port readies, one
-cycle before the first ``lcrdv`` pulse that the credit counters take, and
-the memory controller needs no knowledge of the synchronizer. ``REQ_EN``
+the free-running clock. It therefore rises with the port readies, in the
+first cycle whose ``lcrdv`` pulse the credit counters take, and the memory
+controller needs no knowledge of the synchronizer. ``REQ_EN``
 resets to 0, so after every core reset the REQ ports stay closed until
 software has let the mesh drain beats for DBIDs given before it.
 
