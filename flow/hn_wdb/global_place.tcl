@@ -9,6 +9,15 @@ open_stage $build/floorplan/floorplan.odb constraints/func.sdc
 apply_dont_use [concat $dont_use $place_dont_use]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# port buffers
+# the neighbour's driver sees one buffer pin on every input; buffer_ports
+# passes over the inputs under case analysis, so those get theirs by name
+set port_buffer BUFx2_ASAP7_75t_R
+buffer_ports -inputs -buffer_cell $port_buffer
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $port_buffer -net $port
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains by placement
