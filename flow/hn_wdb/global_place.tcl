@@ -11,11 +11,21 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # port buffers
 # the neighbour's driver sees one buffer pin on every input; buffer_ports
-# passes over the inputs under case analysis, so those get theirs by name
+# passes over the inputs under case analysis, and insert_buffer crashes
+# when naming a buffer, so those two get theirs by odb
 set port_buffer BUFx2_ASAP7_75t_R
 buffer_ports -inputs -buffer_cell $port_buffer
 foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell $port_buffer -net $port
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] input_$port]
+  set loads [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $loads
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $loads
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
