@@ -42,7 +42,23 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 estimate_parasitics -placement
 clear_branches
 
-# leaf buffers by branch
+# a clock gate of synthesis between a net and the root of its branch
+proc behind_leaf_gate {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[is_clock_gate $driver]} { return [expr {![is_root_gate $driver]}] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+}
+
+# leaf buffers by branch; a leaf behind a gate of synthesis carries that
+# gate's enable, so no macro may hang beside it
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -52,7 +68,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate [$iterm getInst]]} { incr registers }
   }
-  if {$registers} { dict lappend leaves [net_branch $output] $inst }
+  if {$registers && ![behind_leaf_gate $output]} { dict lappend leaves [net_branch $output] $inst }
 }
 
 proc pin_centre {iterm} {
@@ -135,10 +151,11 @@ set attr_macros {}
 set macro_registers {}
 foreach inst [macro_insts] {
   set branch [dict get $macro_branch [$inst getName]]
-  if {![dict exists $leaves $branch]} {
+  if {$branch eq "u_attr_gate"} {
     lappend attr_macros $inst
     continue
   }
+  if {![dict exists $leaves $branch]} { error "[$inst getName]: branch $branch has no leaf free of other gates" }
   set registers [feeding_registers $inst]
   dict set macro_registers [$inst getName] $registers
   set candidates [feeding_leaves $registers [dict get $leaves $branch]]
