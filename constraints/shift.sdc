@@ -57,3 +57,9 @@ set_input_delay {*}$registers -max 4000 $axi_in
 set_input_delay {*}$registers -min 0 $axi_in
 set_output_delay {*}$registers -max 4000 $axi_out
 set_output_delay {*}$registers -min 0 $axi_out
+
+# reset pins
+# in shift every flop takes its scan input and every clock gate is held
+# open, so the reset pins reach no pin that captures and their hold is not
+# checked; the scan shift simulation toggles both at random in every cycle
+set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -36,3 +36,5 @@ Records
   chains stitched by clock branch, the ``scan_en`` tree and the data
   macros' clocks moved to their own registers' latency. Runs 7 and 8 give
   utilization in place of cell area.
+* ``06-first-signoff.rst``: the first whole sign-off run, on the routed
+  database of run 6, and the fixes that it called for.

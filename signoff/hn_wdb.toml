@@ -43,6 +43,21 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# the slave answers only OKAY and SLVERR, whose low bits are both 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI responses are OKAY (0b00) or SLVERR (0b10) only, so bit 0 is always 0"
+
+# inputs that the specification leaves without effect
+[[allow]]
+what = "unread_input"
+names = ["rxreq0_opcode[2]", "rxreq1_opcode[2]",
+         "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "opcode bit 2 only tells WriteUniquePtl from WriteNoSnpPtl and WriteUniqueFull from WriteNoSnpFull, which leave as the same opcode; registers are decoded from addr[7:2]; no register holds write-data bits 15 to 11 or 31 to 27"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -60,12 +75,6 @@ scheme = "synchroniser"
 from = ["aresetn"]
 modes = ["func"]
 reason = "register-slave reset, asserted asynchronously, into the two-register synchronizer u_reg_sync in the aclk domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "test mode bypasses the synchronizers, and the tester drives both resets in step with its clocks"
 
 [power]
 # bump feed points, written by flow/hn_wdb/power_sources.py from the M9 straps of the floorplan

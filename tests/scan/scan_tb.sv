@@ -8,10 +8,12 @@ module scan_tb;
   logic             clk = 0, aclk = 0;
   logic [WIDTH-1:0] scan_in = 0;
   wire  [WIDTH-1:0] scan_out;
+  logic             rst_n = 1, aresetn = 1;
 
-  // shift: both clocks at the tester rate, resets held inactive
+  // shift: both clocks at the tester rate; the resets toggle at random,
+  // which the shift mode's hold exception on the reset pins relies on
   hn_wdb dut (
-    .clk(clk), .aclk(aclk), .rst_n(1'b1), .aresetn(1'b1),
+    .clk(clk), .aclk(aclk), .rst_n(rst_n), .aresetn(aresetn),
     .scan_en(1'b1), .test_mode(1'b1),
     .scan_in(scan_in), .scan_out(scan_out)
   );
@@ -73,6 +75,8 @@ module scan_tb;
         lfsr[i] = {lfsr[i][30:0], lfsr[i][31] ^ lfsr[i][21] ^ lfsr[i][1] ^ lfsr[i][0]};
         scan_in[i] = lfsr[i][0];
       end
+      rst_n = lfsr[0][7];
+      aresetn = lfsr[1][7];
       driven[c] = scan_in;
       @(posedge clk);
       #(PERIOD / 4);
