@@ -23,7 +23,8 @@ PLACE_IN := $(BUILD)/place/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/plac
 CTS_IN := $(BUILD)/place/$(DESIGN).odb $(SETUP) $(LIB) flow/lib/clocks.tcl $(SDC) flow/$(DESIGN)/clock.tcl
 GRT_IN := $(BUILD)/cts/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/global_route.tcl
 ROUTE_IN := $(BUILD)/route/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/route.tcl
-FINAL_IN := $(BUILD)/route/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/final.tcl \
+ECO_IN := $(BUILD)/route/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/eco.tcl
+FINAL_IN := $(BUILD)/eco/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/final.tcl \
 	flow/$(DESIGN)/views.tcl flow/$(DESIGN)/gds.py
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -33,7 +34,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_64x64.lef
 
-.PHONY: all synth floorplan global place cts global-route route final views gds signoff clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
+.PHONY: all synth floorplan global place cts global-route route eco final views gds signoff clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -74,8 +75,12 @@ $(BUILD)/route/inputs.sha: STAMP_IN = $(ROUTE_IN)
 $(BUILD)/route/inputs.sha: FORCE | $(BUILD)/route/global.odb
 	$(stamp)
 
+$(BUILD)/eco/inputs.sha: STAMP_IN = $(ECO_IN)
+$(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).odb
+	$(stamp)
+
 $(BUILD)/final/inputs.sha: STAMP_IN = $(FINAL_IN)
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN).odb
 	$(stamp)
 
 # stages
@@ -106,6 +111,11 @@ $(BUILD)/route/global.odb: $(BUILD)/route/global.sha
 route: $(BUILD)/route/$(DESIGN).odb
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(OPENROAD) $(BUILD)/route/openroad.log flow/$(DESIGN)/route.tcl
+
+# hold repair on the routed database, then an incremental route
+eco: $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(OPENROAD) $(BUILD)/eco/openroad.log flow/$(DESIGN)/eco.tcl
 
 # final database, netlist, DEF, abstract, SDC, then a timing view and
 # SPEF for each corner, each in a session of its own, and the GDS
@@ -189,4 +199,4 @@ power-sources: $(BUILD)/floorplan/floorplan.odb
 	openroad -python -exit flow/$(DESIGN)/power_sources.py $< signoff/$(DESIGN).toml
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final

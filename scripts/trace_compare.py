@@ -153,18 +153,40 @@ def verdict(text):
     return "BENCH PASS" if lines and lines[-1].strip() == "BENCH PASS" else "no BENCH PASS"
 
 
-def first_difference(first, second):
+# every difference: ports on one side only, and for each common port the
+# cycles in which it differs
+def differences(first, second):
     (ports_a, rows_a), (ports_b, rows_b) = first, second
-    if ports_a != ports_b:
-        return "TRACE_PORTS lines differ"
-    names = [name for name, _ in ports_a]
+    found = []
+    names_a = [name for name, _ in ports_a]
+    names_b = [name for name, _ in ports_b]
+    for name in names_a:
+        if name not in names_b:
+            found.append(f"{name} only in the first")
+    for name in names_b:
+        if name not in names_a:
+            found.append(f"{name} only in the second")
+    widths_a = dict(ports_a)
+    widths_b = dict(ports_b)
+    common = [name for name in names_a if name in widths_b]
+    for name in common:
+        if widths_a[name] != widths_b[name]:
+            found.append(f"{name} is {widths_a[name]} bits against {widths_b[name]}")
+    common = [name for name in common if widths_a[name] == widths_b[name]]
+    index_a = {name: names_a.index(name) for name in common}
+    index_b = {name: names_b.index(name) for name in common}
+    cycles = {name: [] for name in common}
     for (cycle, values_a), (_, values_b) in zip(rows_a, rows_b):
-        for name, value_a, value_b in zip(names, values_a, values_b):
-            if value_a != value_b:
-                return f"cycle {cycle} {name}: {value_a:x} against {value_b:x}"
+        for name in common:
+            if values_a[index_a[name]] != values_b[index_b[name]]:
+                cycles[name].append(cycle)
+    for name in common:
+        if cycles[name]:
+            found.append(f"{name} differs in {len(cycles[name])} cycles, "
+                         f"from {cycles[name][0]} to {cycles[name][-1]}")
     if len(rows_a) != len(rows_b):
-        return f"{len(rows_a)} cycles against {len(rows_b)}"
-    return None
+        found.append(f"{len(rows_a)} cycles against {len(rows_b)}")
+    return found
 
 
 def main():
@@ -208,10 +230,12 @@ def main():
                 print(f"{name}: {revision}: {status}")
         if len(traces) < 2:
             continue
-        difference = first_difference(*traces)
-        if difference:
+        found = differences(*traces)
+        if found:
             failed += 1
-            print(f"{name}: differs, first at {difference}")
+            print(f"{name}: differs")
+            for line in found:
+                print(f"  {line}")
         else:
             print(f"{name}: identical, {len(traces[0][1])} cycles")
     print(f"trace_compare: {args.first} against {args.second}: "

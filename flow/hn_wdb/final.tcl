@@ -5,7 +5,7 @@ set out $build/final
 file mkdir $out
 
 set ::clock_tree_built 1
-open_stage $build/route/$design.odb constraints/func.sdc
+open_stage $build/eco/$design.odb constraints/func.sdc
 
 # the database and DEF go out before extraction, which drops the router's patches
 write_db $build/route/final.odb
