@@ -60,6 +60,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: $touched cells new, moved or resized"
 
+global_route -end_incremental
+
 # every signal wire goes and the block is routed again on the new guides;
 # the detailed router took the routed block with a few nets cleared as a
 # whole route over the old wires and did not converge
@@ -68,7 +70,6 @@ foreach net [[ord::get_db_block] getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
 
 detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1
 filler_placement $fill_cells
