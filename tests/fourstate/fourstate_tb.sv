@@ -8,6 +8,11 @@ module fourstate_tb;
 
   localparam integer CHECK_FROM = 12;
   localparam integer LIMIT = 1500;
+`ifdef CHECK_MACROS
+  localparam WATCHED = 1;
+`else
+  localparam WATCHED = 0;
+`endif
 
   reg          clk, aclk;
   reg          rst_n, aresetn, scan_en, test_mode;
@@ -32,6 +37,7 @@ module fourstate_tb;
   wire [10:0]  txrsp0_tgtid, txrsp0_srcid, txrsp1_tgtid, txrsp1_srcid;
   wire [11:0]  txrsp0_txnid, txrsp1_txnid;
   wire [5:0]   txrsp0_dbid, txrsp1_dbid;
+  wire         mc_link_active;
   wire         mc_req_valid, mc_req_ns;
   reg          mc_req_lcrdv, mc_dat0_lcrdv, mc_dat1_lcrdv;
   wire [6:0]   mc_req_opcode;
@@ -99,6 +105,7 @@ module fourstate_tb;
       if (unknown(txrsp1_valid)) report("txrsp1_valid");
       if (txrsp0_valid === 1'b1 && unknown({txrsp0_tgtid, txrsp0_srcid, txrsp0_txnid, txrsp0_dbid})) report("txrsp0 fields");
       if (txrsp1_valid === 1'b1 && unknown({txrsp1_tgtid, txrsp1_srcid, txrsp1_txnid, txrsp1_dbid})) report("txrsp1 fields");
+      if (unknown(mc_link_active)) report("mc_link_active");
       if (unknown(mc_req_valid)) report("mc_req_valid");
       if (unknown(mc_dat0_valid)) report("mc_dat0_valid");
       if (unknown(mc_dat1_valid)) report("mc_dat1_valid");
@@ -130,13 +137,44 @@ module fourstate_tb;
     begin
       if (unknowns > 0)
         $display("FOURSTATE FAIL: %0d unknown values from cycle %0d on, the first on %0s", unknowns, first_bad, first_port);
+      else if (same_word(0) > 0)
+        $display("FOURSTATE FAIL: %0d macro clock edges wrote and read one word", same_word(0));
       else if (why != "")
         $display("FOURSTATE FAIL: %0s (%0d flits by cycle %0d)", why, flits, cycle);
       else
-        $display("FOURSTATE PASS: no control output unknown in cycles %0d to %0d, %0d flits", CHECK_FROM, cycle, flits);
+        $display("FOURSTATE PASS: no control output unknown in cycles %0d to %0d%0s, %0d flits", CHECK_FROM, cycle,
+                 WATCHED ? ", no macro word written and read at one edge" : "", flits);
       $finish;
     end
   endtask
+
+`ifdef CHECK_MACROS
+  // every macro, at every edge of its own clock: never a write and a read of one word
+`define WATCH(name, path) fourstate_macro_watch name (.clk(path.clk), .write_enable(path.write_enable), \
+    .write_address(path.write_address), .read_enable(path.read_enable), .read_address(path.read_address));
+  `WATCH(watch_g0_lane0, dut.g_bank[0].u_bank_group.g_lane[0].u_data)
+  `WATCH(watch_g0_lane1, dut.g_bank[0].u_bank_group.g_lane[1].u_data)
+  `WATCH(watch_g0_lane2, dut.g_bank[0].u_bank_group.g_lane[2].u_data)
+  `WATCH(watch_g0_lane3, dut.g_bank[0].u_bank_group.g_lane[3].u_data)
+  `WATCH(watch_g0_side, dut.g_bank[0].u_bank_group.u_side)
+  `WATCH(watch_g1_lane0, dut.g_bank[1].u_bank_group.g_lane[0].u_data)
+  `WATCH(watch_g1_lane1, dut.g_bank[1].u_bank_group.g_lane[1].u_data)
+  `WATCH(watch_g1_lane2, dut.g_bank[1].u_bank_group.g_lane[2].u_data)
+  `WATCH(watch_g1_lane3, dut.g_bank[1].u_bank_group.g_lane[3].u_data)
+  `WATCH(watch_g1_side, dut.g_bank[1].u_bank_group.u_side)
+  `WATCH(watch_attr0, dut.u_attr_store.g_port[0].u_attr)
+  `WATCH(watch_attr1, dut.u_attr_store.g_port[1].u_attr)
+
+  function integer same_word(input dummy);
+    same_word = watch_g0_lane0.count + watch_g0_lane1.count + watch_g0_lane2.count + watch_g0_lane3.count
+                + watch_g0_side.count + watch_g1_lane0.count + watch_g1_lane1.count + watch_g1_lane2.count
+                + watch_g1_lane3.count + watch_g1_side.count + watch_attr0.count + watch_attr1.count;
+  endfunction
+`else
+  function integer same_word(input dummy);
+    same_word = 0;
+  endfunction
+`endif
 
   // ---------------------------------------------------------------- stimulus
 
@@ -228,15 +266,14 @@ module fourstate_tb;
     aresetn = 1;
     txrsp0_ready = 1;
     txrsp1_ready = 1;
-    repeat (3) @(negedge clk);
 
-    // credits
-    repeat (6) begin
-      @(negedge clk);
-      {mc_req_lcrdv, mc_dat0_lcrdv, mc_dat1_lcrdv} = 3'b111;
-    end
-    @(negedge clk);
+    // credits from the first cycle of mc_link_active
+    while (mc_link_active !== 1'b1) @(negedge clk);
+    {mc_req_lcrdv, mc_dat0_lcrdv, mc_dat1_lcrdv} = 3'b111;
+    repeat (6) @(negedge clk);
     {mc_req_lcrdv, mc_dat0_lcrdv, mc_dat1_lcrdv} = 3'b000;
+    reg_write(8'h0c, 32'h0000_000f);
+    reg_write(8'h00, 32'h0000_0013);
     reg_write(8'h04, 32'h0123_0456);
     reg_read(8'h00);
 
@@ -269,7 +306,36 @@ module fourstate_tb;
     while (flits < 6 && cycle < LIMIT) @(negedge clk);
     repeat (20) @(negedge clk);
     reg_read(8'h18);
+
+    // a lone request on port 0 from idle, its beats, then its pick
+    @(negedge clk);
+    {mc_req_lcrdv, mc_dat0_lcrdv, mc_dat1_lcrdv} = 3'b111;
+    @(negedge clk);
+    {mc_req_lcrdv, mc_dat0_lcrdv, mc_dat1_lcrdv} = 3'b000;
+    request(0, 7'h19, 3'd6, 52'h3_2345_6840, 12'd9);
+    while (!owned[9] && cycle < LIMIT) @(negedge clk);
+    beats({6'd0, dbid_of[9]}, 2'd0, {6'd0, dbid_of[9]}, 2'd2);
+    while (flits < 7 && cycle < LIMIT) @(negedge clk);
+    repeat (20) @(negedge clk);
     finish("");
   end
 
 endmodule
+
+`ifdef CHECK_MACROS
+module fourstate_macro_watch (
+  input       clk,
+  input       write_enable,
+  input [5:0] write_address,
+  input       read_enable,
+  input [5:0] read_address
+);
+  integer count = 0;
+
+  always @(posedge clk)
+    if (write_enable === 1'b1 && read_enable === 1'b1 && write_address === read_address) begin
+      count = count + 1;
+      if (count <= 10) $display("same word written and read in %m in cycle %0d: address %0d", fourstate_tb.cycle, write_address);
+    end
+endmodule
+`endif
