@@ -28,9 +28,11 @@ Data side          Sends the beats of each write after its DBIDResp, in one of
                    then beat 2, which is the lockstep pattern when both ports
                    are busy. Random mode draws any beat of any owned line for
                    either port. Script mode sends listed beats in given cycles.
-Memory model       Grants its credits after each core reset and returns one
-                   credit on each link in the cycle after each flit (at random
-                   later cycles in the random run), or holds them for the test.
+Memory model       Grants its credits from the first cycle in which
+                   ``mc_link_active`` is high and counts them all as lost when
+                   it falls. Returns one credit on each link in the cycle after
+                   each flit (at random later cycles in the random run), or
+                   holds them for the test.
 Register master    AXI4-Lite master on ``aclk``. It moves only at the start of an
                    ``aclk`` cycle and starts a transaction once the previous
                    response on that channel is taken, or earlier where a test
@@ -45,6 +47,14 @@ the cycle that ends at rising edge *n*, counting from 0. ``aclk`` rises
 together with the even edges. The clock period is taken from ``+period_ns``
 and the default is 1.111 ns.
 
+After every core reset the bench does what software must do. Once the mesh
+holds no beat for a DBID given before the reset, it clears ``ERR_STATUS``
+and then writes ``CTRL`` with ``REQ_EN`` and ``REL_EN`` set. Start-up holds
+both resets low in cycles 0 to 10, and its two writes are taken at edges 18
+and 24, so the REQ readies are high from cycle 26. No test drives a request
+before cycle 33, so every test meets ready REQ ports as it would with
+``REQ_EN`` set from reset.
+
 Checks
 ------
 
@@ -56,9 +66,9 @@ watchdog ends each run at a fixed cycle count.
 ================================ ================================================
 Check                            Rule
 ================================ ================================================
-Port values                      Every ready and valid, and the fields of every
-                                 valid DBIDResp, flit and register response, equal
-                                 the cycle model's in every cycle.
+Port values                      Every ready and valid, ``mc_link_active``, and the
+                                 fields of every valid DBIDResp, flit and register
+                                 response, equal the cycle model's in every cycle.
 Held outputs                     While a valid is low, the other outputs of its
                                  interface hold the last transfer or flit, or zero
                                  after reset. The node-ID fields show ``NODEID``
@@ -67,12 +77,15 @@ Registered outputs               No output changes between a falling edge and
                                  10 ps later, after the inputs have changed.
 Each write leaves once           Every legal write leaves exactly once with the
                                  right TxnID, address, attributes, opcode, data,
-                                 byte enables and parity. An absent beat carries
-                                 data 0, byte enables 0 and parity all ones.
+                                 byte enables and parity. Parity is compared byte
+                                 by byte on both links: a present beat's as it was
+                                 received, right or wrong, and an absent beat's
+                                 all ones, with data 0 and byte enables 0.
 Same-line order                  No write leaves while an older write to its line
                                  is still outstanding.
 Credits                          No flit on a link without a credit granted by
-                                 the memory model.
+                                 the memory model, which grants only while
+                                 ``mc_link_active`` is high.
 DBIDResp                         Only legal requests get one, in request order
                                  on each port, with ``tgtid`` the request's
                                  ``srcid``, ``srcid`` equal to ``NODEID.HN_ID``
@@ -139,10 +152,18 @@ Run               Contents
                   its strobe and during traffic, ``REQ_EN`` and ``REL_EN`` with
                   their cycles.
 ``core_reset``    ``rst_n`` low for 7 cycles in mid-traffic, with a register write
-                  whose effect falls on the first reset edge and a credit pulse at
-                  edge *f* + 2. A request in the first cycle after the reset and
-                  a register read in the first ``aclk`` cycle allowed. A second
-                  reset with the traffic stopped, and a reset in test mode.
+                  whose effect falls on the first reset edge. A beat of DBID 0,
+                  whose write sent nothing before the reset, is held on DAT port 1
+                  from the first cycle with ``ready`` low and taken in the first
+                  cycle after the reset. ``lcrdv`` pulses on all three links in
+                  the first, a middle and the last cycle with ``mc_link_active``
+                  low, and one credit a link from its first high cycle. A register
+                  read in the first ``aclk`` cycle allowed. ``CTRL``, ``STATUS``
+                  and ``ERR_STATUS`` read after the reset, then ``ERR_STATUS``
+                  cleared and ``REQ_EN`` set under a waiting request that takes
+                  DBID 0 and leaves on that one credit. A second reset with the
+                  traffic stopped, and a reset in test mode with pulses while
+                  ``mc_link_active`` is low.
 ``axi_reset``     ``aresetn`` low in mid-traffic, with a write taken at edge
                   *e* + 2 (it takes effect, with no response) and one a cycle
                   later (not taken). A read in the first ``aclk`` cycle after the
@@ -158,7 +179,10 @@ Run               Contents
 ``partial``       From idle, one write at a time: sizes 0 to 5 in each half and
                   both Ptl opcodes, size 6 with all four opcodes, full writes
                   with low address bits. Every entry once with each half absent.
-                  Scattered byte enables.
+                  Scattered byte enables. A lone request on port 0 from idle with
+                  no request for 20 cycles before it and none until 10 cycles
+                  after its flits, every ``mc_req_`` field checked. Entry 0 used
+                  by a full line and then by a 32-byte write, once for each half.
 ================= ===============================================================
 
 Figures
@@ -245,10 +269,79 @@ beats of DBID 0 one cycle early in the second and one cycle late in the
 third, and a third credit pulse at *t* in the fourth. Its ``credits`` run
 failed with 14 errors from these checks and 4 from later ``STATUS`` reads.
 
+Design review cases
+-------------------
+
+The second review of the plan (Hematite-WDB design review, Second review)
+added rows 14 to 17. Cycle *e* is the first edge that samples ``rst_n``
+low and *f* the first that samples it high again.
+
+=== ============================ ================ =====================================================
+Row Case                         Run              Check
+=== ============================ ================ =====================================================
+14  Credits around a core reset  ``core_reset``   ``mc_link_active`` is high in cycle *e* + 2, low in
+                                                  every cycle from *e* + 3 to *f* + 2 and high in
+                                                  *f* + 3. The memory model's pulse in *f* + 3 is
+                                                  counted: ``STATUS`` reads ``0x0101_0100`` and the
+                                                  next pick takes that credit, after which
+                                                  ``STATUS`` reads 0. Pulses in *e* + 3, *e* + 5 and
+                                                  *f* + 2 are dropped. In test mode the link is high
+                                                  in *e*, low from *e* + 1 to *f* and high in *f* + 1,
+                                                  pulses in *e* + 1 and *e* + 3 are dropped, and the
+                                                  grant from *f* + 1 reads back as 8 credits a link.
+15  Old beat taken as data of a  ``core_reset``   The held beat of DBID 0 is taken in cycle *f* + 3
+    new write                                     and sets ``BAD_BEAT`` alone (``ERR_STATUS`` reads
+                                                  2), and ``CTRL`` reads ``0x12``. No REQ ready is
+                                                  high from *f* + 3 up to the edge at which the
+                                                  ``REQ_EN`` write takes effect, and both are high in
+                                                  the next cycle, in which the waiting request is
+                                                  taken. It is given DBID 0 and leaves with its own
+                                                  data, byte enables and parity.
+16  Same-word write and read on  four-state run,  Four-state run: at every rising edge of each of the
+    a macro                      ``partial``      12 macro clocks, no instance has write enable, read
+                                                  enable and equal addresses, with a lone request on
+                                                  port 0 at the end. ``partial``: the lone request,
+                                                  each ``mc_req_`` field against the request and
+                                                  ``NODEID``, and no other request taken from 20
+                                                  cycles before it to 10 after its flits.
+17  Parity of an absent beat     ``partial``,     The 32-byte write is given the full line's entry
+                                 every run        (checked), and its absent link carries data 0, byte
+                                                  enables 0 and parity ``0xffff_ffff``, where the full
+                                                  line left with other parity. Every flit of every
+                                                  run is compared byte by byte for parity.
+=== ============================ ================ =====================================================
+
+The bench reaches the design through its ports alone, as the sign-off rules
+for benches require, so the macro rule of row 16 is checked in the
+four-state run and not in the twelve bench runs (see Not checked).
+
+Each of these checks was seen to fail on a bad input, in copies of the RTL
+or of the benches outside the repository. The bench's ``partial`` copy
+printed past 20 errors, so that the directed check at its end was reached.
+
+=============================================== ============== =================================================
+Bad input                                       Run            First failure of the new checks
+=============================================== ============== =================================================
+``mc_link_active`` from the main reset instead  ``core_reset`` cycle 14, ``mc_link_active`` 0, expected 1, and
+of the early one                                               the same in cycles 259 and 266
+``REQ_EN`` reset to 1                           ``core_reset`` cycle 14, ``rxreq0_ready`` 1, expected 0
+``lcrdv`` captured at the last reset edge       ``core_reset`` ``STATUS`` reads ``0x0202_0200``, expected
+                                                               ``0x0101_0100``
+a beat for a free entry legal                   ``core_reset`` ``ERR_STATUS`` reads 0, expected 2 (cycle 288)
+the absent beat's parity not forced to ones     ``partial``    cycle 42, parity of byte 0 of ``mc_dat1`` is 0;
+                                                               cycle 984, entry 0 sends the full line's parity
+``memattr`` taken from the ``qos`` bits         ``partial``    lone request, ``mc_req_memattr`` 6, expected 10
+write enable of attribute macro 0 forced high   four-state     a word written and read by ``watch_attr0`` in
+before the lone request                                        cycle 125, address 0; the script exits with 1
+``mc_link_active`` forced to X after cycle 114  four-state     unknown value from cycle 115; the script exits
+                                                               with 1
+=============================================== ============== =================================================
+
 Results
 -------
 
-The figures below were measured on the RTL of this revision at 1.111 ns.
+The figures below were measured on the RTL of this revision at 1.111 ns, in
+the run ``signoff run signoff/hn_wdb.toml --only bench,coverage,mutants``.
 
 ================= ======================================================================
 Run               Figures
@@ -256,16 +349,31 @@ Run               Figures
 ``workload``      ``request_rate`` 2.00, ``ingress_gbps`` 57.6, ``egress_gbps`` 57.6,
                   ``dbid_latency`` 2, ``pick_gap`` 0, ``chain_gap`` 1
 ``random_dataid`` ``random_dataid_lines_per_cycle`` 0.786
-all runs          ``dbid_latency`` at most 3, ``pick_gap`` at most 39
+all runs          ``dbid_latency`` at most 3, ``pick_gap`` at most 39, ``chain_gap`` at
+                  most 71 (``random``)
 ================= ======================================================================
 
-The twelve runs take 2.1 s of processor time together in the sign-off
-build, of which ``random`` takes 0.76 s, ``chains`` 0.62 s and ``credits``
-0.02 s. Together they reach all 388 lines and 170 branches of the RTL in the
-sign-off coverage check. In its default draw the sign-off mutation check
-caught all 30 mutants drawn over all modules and 19 of the 20 in control
-logic. The gate-level runs and other draws were not repeated with this
-bench.
+The twelve runs take about 2.0 s of processor time together in the sign-off
+build, of which ``random`` takes 0.75 s, ``chains`` 0.65 s, ``core_reset``
+0.15 s and ``credits`` 0.01 s. Together they reach all 390 lines and 170
+branches of the RTL in the sign-off coverage check. In its default draw the
+sign-off mutation check caught all 30 mutants drawn over all modules and 19
+of the 20 in control logic. The gate-level runs and other draws were not
+repeated with this bench.
+
+The reference model (``make model-compare``) agrees with all twelve runs, in
+1,291,260 output values, ``mc_link_active`` among them. The four-state run
+passes with no unknown output from cycle 12 to cycle 148 and no macro word
+written and read at one edge.
+
+Port traces of the twelve runs were compared with those of the bench and
+RTL in which ``REQ_EN`` reset to 1, ``mc_link_active`` left aside. Ten runs
+differ only in cycles 14 to 26, in the REQ readies and the register-slave
+ports, while start-up clears ``ERR_STATUS`` and sets ``REQ_EN``. ``partial``
+differs in the same cycles, and its two added scenarios follow the 917
+cycles of the earlier run. ``core_reset`` differs from cycle 236 on, where
+its reset scenario starts. In every run the first request is driven in the
+same cycle in both.
 
 The survivor below cannot be reached by a short test.
 
@@ -292,6 +400,14 @@ choice open.
 * The parity check covers all 32 bytes of a beat, whatever its byte enables.
 * In test mode, state is reset at every edge that samples the reset pin low
   and readies and valids are low from the cycle after such an edge.
+  ``mc_link_active`` follows the readies: it is low from the cycle after the
+  first edge that samples ``rst_n`` low and high from the cycle after the
+  first edge that samples it high.
+* In test mode an ``lcrdv`` pulse in the cycle whose edge first samples
+  ``rst_n`` high meets a credit counter that is no longer reset, while
+  ``mc_link_active`` is still low in that cycle. The test-mode rule counts it,
+  and the rule that a pulse is dropped while ``mc_link_active`` is low does
+  not. The bench sends no pulse in that cycle.
 * Held outputs are not checked from the cycle after edge *e* + 2 of a reset
   to edge *f* + 2, where the document does not say whether a suppressed flit
   or DBIDResp reaches them.
@@ -304,27 +420,36 @@ With ``+trace`` the bench also prints, before the first clock edge,
 ``aclk``, and at each rising edge ``TRACE`` with the cycle and each port's
 value as the edge sees it, in lower-case hex padded to the port's width.
 The order is ``rst_n aresetn scan_en test_mode scan_in scan_out``, then the
-REQ, DAT and RSP ports 0 and 1, the memory links and the register slave, in
-the order of the port tables of the interface document. Without ``+trace``
-nothing of this is printed.
+REQ, DAT and RSP ports 0 and 1, ``mc_link_active``, the memory links and the
+register slave, in the order of the port tables of the interface document.
+Without ``+trace`` nothing of this is printed.
 
 Four-state run
 --------------
 
 ``tests/fourstate/run.sh`` simulates the RTL under Icarus Verilog
 (``-g2012``) with the kit's Verilog model of the clock-gate cell and the
-project's macro model. It resets the block, grants credits, writes and reads
-registers, sends four full-line writes, two partial writes, an illegal
-request, a copied beat and a beat with DataID 1. From cycle 12 to the end
-it reports any X or Z on a ready or valid, on ``awready``, ``wready``,
-``arready``, ``bvalid`` or ``rvalid``, and on the fields of a DBIDResp, flit
-or register response whose valid is high. The script exits with 1 and prints
-``FOURSTATE FAIL`` on an unknown value, a build failure or a run without a
+project's macro model. It resets the block, grants six credits from the
+first cycle of ``mc_link_active``, clears ``ERR_STATUS``, sets ``REQ_EN``,
+writes and reads registers, and sends four full-line writes, two partial
+writes, an illegal request, a copied beat and a beat with DataID 1. Last
+comes a lone request on port 0 from idle, on one returned credit. From
+cycle 12 to the end it reports any X or Z on a ready or valid, on
+``mc_link_active``, on ``awready``, ``wready``, ``arready``, ``bvalid`` or
+``rvalid``, and on the fields of a DBIDResp, flit or register response
+whose valid is high.
+
+With ``hn_wdb`` as the top, the run also watches the 12 macro instances by
+their hierarchical names, and reports every rising edge of an instance's
+clock at which its write enable and read enable are high with equal
+addresses. The script exits with 1 and prints ``FOURSTATE FAIL`` on an
+unknown value, on such an edge, on a build failure or on a run without a
 verdict.
 
 The check was seen to fail on a bad input. A wrapper that drives
 ``txrsp0_valid`` from a register without a reset gave unknown values from
-cycle 12 on, and the script exited with 1.
+cycle 12 on, and the script exited with 1. The ``mc_link_active`` check and
+the macro watch failed as listed under Design review cases.
 
 Icarus builds the RTL without change. It declines the timing checks of some
 of the kit's sequential cells with a "sorry" message, which the script
@@ -335,6 +460,10 @@ Not checked
 -----------
 
 * Held outputs inside the reset windows, as stated above.
+* The macro rule of design review row 16 in the twelve bench runs, which see
+  the design at its ports alone. The four-state run checks it.
+* An ``lcrdv`` pulse in test mode in the cycle whose edge first samples
+  ``rst_n`` high (see Readings of the interface document).
 * ``scan_out``, which follows the scan chains after scan insertion, and
   ``scan_en`` high, which shifts them.
 * Counter wrap past 2\ :sup:`32`.
