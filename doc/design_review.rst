@@ -172,7 +172,7 @@ met by the design as built and gained a directed check each.
      - A registered output, ``mc_link_active``, is high from the first
        cycle in which ``lcrdv`` counts. The controller pulses ``lcrdv``
        only while it is high and takes back every credit when it falls.
-     - ``core_reset`` and ``credits`` (a credit in the first cycle of
+     - ``core_reset`` (a credit in the first cycle of
        ``mc_link_active``, pulses while it is low dropped, its edges to
        the cycle in mid-traffic and in test mode); model cases
    * - 15
@@ -196,9 +196,10 @@ met by the design as built and gained a directed check each.
      - None needed. The attribute macros' write enables are registered on
        the free-running clock with a reset and are high in R2 alone; only
        the address and data registers sit on the CAM branch.
-     - an assertion in every bench run that no macro writes and reads one
-       word at the same edge; ``partial`` (a lone request from idle, then
-       its pick)
+     - the project's macro model stops any simulation in which a macro
+       writes and reads one word at the same edge, so every bench run and
+       the four-state run check it; ``partial`` (a lone request from idle,
+       then its pick)
    * - 17
      - Parity of an absent beat undefined. An entry reused by a 32-byte
        write keeps the earlier line's parity in the absent beat's word.

@@ -462,6 +462,10 @@ Test mode
    With ``test_mode`` high, the synchronizers are bypassed. A domain's
    state is reset at every edge at which its reset pin is sampled low, and
    its port readies and valids are low from the cycle after that edge.
+   ``mc_link_active`` follows the same rule, so it rises in the cycle
+   after the first edge at which ``rst_n`` is sampled high. An ``lcrdv``
+   pulse sampled at that edge already counts, one cycle before
+   ``mc_link_active`` shows it.
    Functional use holds ``test_mode`` and ``scan_en`` low.
 
 Power-up

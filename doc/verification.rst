@@ -297,8 +297,11 @@ Row Case                         Run              Check
                                                   the next cycle, in which the waiting request is
                                                   taken. It is given DBID 0 and leaves with its own
                                                   data, byte enables and parity.
-16  Same-word write and read on  four-state run,  Four-state run: at every rising edge of each of the
-    a macro                      ``partial``      12 macro clocks, no instance has write enable, read
+16  Same-word write and read on  every run,       The macro model stops the simulation with
+    a macro                      four-state run,  ``$fatal`` at any edge at which a macro writes and
+                                 ``partial``      reads one word, in all twelve runs. Four-state run:
+                                                  at every rising edge of each of the
+                                                  12 macro clocks, no instance has write enable, read
                                                   enable and equal addresses, with a lone request on
                                                   port 0 at the end. ``partial``: the lone request,
                                                   each ``mc_req_`` field against the request and
@@ -312,8 +315,10 @@ Row Case                         Run              Check
 === ============================ ================ =====================================================
 
 The bench reaches the design through its ports alone, as the sign-off rules
-for benches require, so the macro rule of row 16 is checked in the
-four-state run and not in the twelve bench runs (see Not checked).
+for benches require. The macro rule of row 16 is therefore checked inside
+the project's model of the macro (``sim/fakeregfile_64x64.sv``), which
+every bench run, the gate-level runs and the four-state run simulate, and
+by name in the four-state run.
 
 Each of these checks was seen to fail on a bad input, in copies of the RTL
 or of the benches outside the repository. The bench's ``partial`` copy
@@ -333,6 +338,9 @@ the absent beat's parity not forced to ones     ``partial``    cycle 42, parity 
 ``memattr`` taken from the ``qos`` bits         ``partial``    lone request, ``mc_req_memattr`` 6, expected 10
 write enable of attribute macro 0 forced high   four-state     a word written and read by ``watch_attr0`` in
 before the lone request                                        cycle 125, address 0; the script exits with 1
+attribute write enable never cleared after its  all twelve     the macro model's ``$fatal``, first in ``partial``
+first write                                     but ``idle``   at 45 ns on attribute macro 0, word 0, in
+                                                               ``workload`` at 114 ns on macro 1, word 20
 ``mc_link_active`` forced to X after cycle 114  four-state     unknown value from cycle 115; the script exits
                                                                with 1
 =============================================== ============== =================================================
@@ -460,8 +468,6 @@ Not checked
 -----------
 
 * Held outputs inside the reset windows, as stated above.
-* The macro rule of design review row 16 in the twelve bench runs, which see
-  the design at its ports alone. The four-state run checks it.
 * An ``lcrdv`` pulse in test mode in the cycle whose edge first samples
   ``rst_n`` high (see Readings of the interface document).
 * ``scan_out``, which follows the scan chains after scan insertion, and

@@ -19,6 +19,14 @@ module fakeregfile_64x64 (
     end
   end
 
+  // a word written and read at one edge reads undefined data in the
+  // macro; the design clocks both ports from one net, so rclk is high here
+  always @(posedge wclk) begin
+    if (wen_in && ren_in && rclk && waddr_in == raddr_in) begin
+      $fatal(1, "%m: word %0d written and read at one edge", waddr_in);
+    end
+  end
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
