@@ -412,10 +412,9 @@ choice open.
   first edge that samples ``rst_n`` low and high from the cycle after the
   first edge that samples it high.
 * In test mode an ``lcrdv`` pulse in the cycle whose edge first samples
-  ``rst_n`` high meets a credit counter that is no longer reset, while
-  ``mc_link_active`` is still low in that cycle. The test-mode rule counts it,
-  and the rule that a pulse is dropped while ``mc_link_active`` is low does
-  not. The bench sends no pulse in that cycle.
+  ``rst_n`` high counts, one cycle before ``mc_link_active`` rises, as the
+  interface document's test-mode paragraph states. The bench sends no pulse
+  in that cycle.
 * Held outputs are not checked from the cycle after edge *e* + 2 of a reset
   to edge *f* + 2, where the document does not say whether a suppressed flit
   or DBIDResp reaches them.
