@@ -352,16 +352,33 @@ SDFH flop of the same size and flavour, and the clock gates that synthesis
 added get their test enable joined to ``scan_en``. ASAP7's SDFH has only
 an inverted output, so the chains invert between cells. After global
 placement the flops are stitched by location into 16 chains. The 86
-``aclk`` flops have chain 15 to themselves, so no chain mixes clocks, and
-the 8,675 ``clk`` flops are cut into 15 horizontal bands of 578 or 579,
-each running east along its upper half and back west, so that it starts
-and ends near the west edge. A synchronizer's second stage follows its
-first stage in the chain, so no chain ends on a first stage.
+``aclk`` flops have chain 15 to themselves, so no chain mixes clocks. The
+8,676 ``clk`` flops are grouped by the root gate above them (free-running,
+CAM, line buffer, matrix) and cut into 15 chains of 578 or 579 in that
+order, so that a chain crosses from one branch to the next at most once.
+Inside a branch each chain is a horizontal band that runs east along its
+upper half and back west, so that it starts and ends near the west edge.
+A synchronizer's second stage follows its first stage in the chain, so no
+chain ends on a first stage. ``scan_en`` gets a buffer tree in placement.
 
-At 8,761 flops, 16 chains cannot keep to the 500 flops first planned, so
+At 8,762 flops, 16 chains cannot keep to the 500 flops first planned, so
 the limit is 580 flops a chain. In ``shift`` both clocks run at 100 MHz
 from the tester, and every port has 4,000 ps of the cycle outside the
 block each way.
+
+Timing closure
+--------------
+
+Every input meets a buffer at its pin before global placement, so the
+neighbour's driver sees one known load. Timing is repaired after
+placement, after the clock tree (with the port registers' latency held
+near the mean and the data macros' clocks taken from a leaf of their own
+write registers' branch that no gate of synthesis stands behind) and
+after global routing, each time against both corners. The routed block is
+then extracted and timed at both corners. If it misses, setup and then
+hold are repaired into the gaps between the fillers, with 10 ps of hold
+margin, and the block is routed again from a new global route. This is
+the ``eco`` stage of the flow, and the final database comes from it.
 
 Verification
 ------------
