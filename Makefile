@@ -161,7 +161,7 @@ utilization: $(BUILD)/route/final.odb
 PROJECT_CHECKS := clock-report vt-share scan-shift idle-power utilization
 
 signoff: final $(PROJECT_CHECKS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/full
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full
 
 # checks
 ci: front-end fourstate ci-flow early check-floorplan
