@@ -157,11 +157,15 @@ utilization: $(BUILD)/route/final.odb
 	$(OWN_OPENROAD) -db $< scripts/utilization.tcl
 
 # the whole flow from a clean checkout to GDS and sign-off; hours, and
-# never in CI. The project's own checks of the final layout run first.
+# never in CI. The project's own checks of the final layout run first, and
+# a failing one stops neither the others nor the sign-off run.
 PROJECT_CHECKS := clock-report vt-share scan-shift idle-power utilization
 
-signoff: final $(PROJECT_CHECKS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full
+signoff: final
+	status=0; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
 
 # checks
 ci: front-end fourstate ci-flow early check-floorplan

@@ -42,7 +42,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_chain_in "scan_in\[$chain\]"
   lappend core_chain_out "scan_out\[$chain\]"
 }
-set core_in [concat [get_ports -filter "direction == input" {rxreq* rxdat* txrsp*_ready mc_*_lcrdv scan_en test_mode rst_n}] \
+set core_in [concat [get_ports -filter "direction == input" {rxreq* rxdat* txrsp*_ready mc_*_lcrdv scan_en test_mode}] \
   [get_ports $core_chain_in]]
 set core_out [concat [get_ports -filter "direction == output" {rxreq*_ready rxdat*_ready txrsp* mc_*}] \
   [get_ports $core_chain_out]]
@@ -51,15 +51,18 @@ set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-set axi_in [get_ports -filter "direction == input" {s_axi_* aresetn scan_in[15]}]
+set axi_in [get_ports -filter "direction == input" {s_axi_* scan_in[15]}]
 set axi_out [get_ports -filter "direction == output" {s_axi_* scan_out[15]}]
 set_input_delay {*}$registers -max 4000 $axi_in
 set_input_delay {*}$registers -min 0 $axi_in
 set_output_delay {*}$registers -max 4000 $axi_out
 set_output_delay {*}$registers -min 0 $axi_out
 
-# reset pins
-# in shift every flop takes its scan input and every clock gate is held
-# open, so the reset pins reach no pin that captures and their hold is not
-# checked; the scan shift simulation toggles both at random in every cycle
+# resets
+# the tester sets both resets apart from the shift cycles, and in shift
+# every flop takes its scan input and every clock gate is held open, so the
+# reset pins reach no pin that captures; they are bounded by the 6,000 ps
+# that the tester leaves inside the cycle and their hold is not checked.
+# The scan shift simulation toggles both at random in every cycle.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
