@@ -76,12 +76,6 @@ from = ["aresetn"]
 modes = ["func"]
 reason = "register-slave reset, asserted asynchronously, into the two-register synchronizer u_reg_sync in the aclk domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "in shift the tester sets both resets apart from the shift cycles, test mode takes them past the synchronizers, and every flop takes its scan input while they are bounded"
-
 [power]
 # bump feed points, written by flow/hn_wdb/power_sources.py from the M9 straps of the floorplan
 sources.VDD = [["M9", 16.160, 8.000], ["M9", 16.160, 15.000], ["M9", 16.160, 22.000], ["M9", 8.160, 8.000], ["M9", 8.160, 15.000], ["M9", 8.160, 22.000], ["M9", 16.160, 68.000], ["M9", 16.160, 75.000], ["M9", 16.160, 82.000], ["M9", 8.160, 68.000], ["M9", 8.160, 75.000], ["M9", 8.160, 82.000], ["M9", 48.160, 38.000], ["M9", 48.160, 45.000], ["M9", 48.160, 52.000], ["M9", 40.160, 38.000], ["M9", 40.160, 45.000], ["M9", 40.160, 52.000], ["M9", 48.160, 98.000], ["M9", 48.160, 105.000], ["M9", 48.160, 112.000], ["M9", 40.160, 98.000], ["M9", 40.160, 105.000], ["M9", 40.160, 112.000], ["M9", 80.160, 8.000], ["M9", 80.160, 15.000], ["M9", 80.160, 22.000], ["M9", 72.160, 8.000], ["M9", 72.160, 15.000], ["M9", 72.160, 22.000], ["M9", 80.160, 68.000], ["M9", 80.160, 75.000], ["M9", 80.160, 82.000], ["M9", 72.160, 68.000], ["M9", 72.160, 75.000], ["M9", 72.160, 82.000], ["M9", 112.160, 38.000], ["M9", 112.160, 45.000], ["M9", 112.160, 52.000], ["M9", 104.160, 38.000], ["M9", 104.160, 45.000], ["M9", 104.160, 52.000], ["M9", 112.160, 98.000], ["M9", 112.160, 105.000], ["M9", 112.160, 112.000], ["M9", 104.160, 98.000], ["M9", 104.160, 105.000], ["M9", 104.160, 112.000], ["M9", 136.160, 8.000], ["M9", 136.160, 15.000], ["M9", 136.160, 22.000], ["M9", 128.160, 8.000], ["M9", 128.160, 15.000], ["M9", 128.160, 22.000], ["M9", 136.160, 68.000], ["M9", 136.160, 75.000], ["M9", 136.160, 82.000], ["M9", 128.160, 68.000], ["M9", 128.160, 75.000], ["M9", 128.160, 82.000], ["M9", 160.160, 38.000], ["M9", 160.160, 45.000], ["M9", 160.160, 52.000], ["M9", 160.160, 98.000], ["M9", 160.160, 105.000], ["M9", 160.160, 112.000]]
