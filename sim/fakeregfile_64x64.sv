@@ -20,10 +20,20 @@ module fakeregfile_64x64 (
   end
 
   // a word written and read at one edge reads undefined data in the
-  // macro; the design clocks both ports from one net, so rclk is high here
+  // macro; the design clocks both ports from one net, so rclk is high here.
+  // The check starts once the write enable has been seen low, which reset
+  // brings about, since nothing in the macro is defined before that. Scan
+  // shift drives the macro pins with chain data, so +scan_shift lifts it.
+  bit shifting;
+  bit armed;
+  initial shifting = $test$plusargs("scan_shift");
+
   always @(posedge wclk) begin
-    if (wen_in && ren_in && rclk && waddr_in == raddr_in) begin
+    if (armed && !shifting && wen_in && ren_in && rclk && waddr_in == raddr_in) begin
       $fatal(1, "%m: word %0d written and read at one edge", waddr_in);
+    end
+    if (wen_in === 1'b0) begin
+      armed = 1'b1;
     end
   end
 

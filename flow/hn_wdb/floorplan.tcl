@@ -20,7 +20,6 @@ puts "scan: $swapped flops replaced, $gates clock gates joined to scan_en"
 # sites (0.054) and whole M4/M5 tracks (0.048)
 set grid 2.16
 set fine 0.432
-set counts [instance_counts]
 set macro_w [expr {[[[ord::get_db] findMaster $macro] getWidth] / 1000.0}]
 set macro_h [expr {[[[ord::get_db] findMaster $macro] getHeight] / 1000.0}]
 
@@ -115,20 +114,11 @@ proc utilization {} {
 }
 
 # core outline
-# the first pass counts the taps of the outline and the second sizes the
-# core with them
-set cells_area [expr {[dict get $counts cell_area] + [dict get $counts macro_area]}]
-set tap_area 0.0
-foreach pass {1 2} {
-  set area [expr {($cells_area + $tap_area) / $utilization}]
-  set height [snap [expr {sqrt($area / $aspect)}] $grid]
-  set width [snap [expr {$area / $height}] $grid]
-  if {$pass == 2} {
-    tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
-  }
-  set core [build_core $width $height]
-  set tap_area [dict get [instance_counts] tap_area]
-}
+# fixed at the RTL freeze, where synthesis, taps and macros at 52% of the
+# core and 1.4:1 gave 159.84 by 114.48 um; the die adds the margin
+set width 159.84
+set height 114.48
+set core [build_core $width $height]
 
 lassign [columns $core] x0 x1 x2 x3 x4
 set control [expr {$x2 - $x1 - $macro_w}]

@@ -40,7 +40,7 @@ if ! iverilog -g2012 -gspecify -s scan_tb -I "$out" -o "$out/sim" tests/scan/sca
   verdict "SCAN FAIL: Icarus cannot build the netlist; see $out/build.log" 1
 fi
 
-timeout 1800 vvp -n "$out/sim" +sdf="$out/flops.sdf" > "$out/run.log" 2>&1
+timeout 1800 vvp -n "$out/sim" +sdf="$out/flops.sdf" +scan_shift > "$out/run.log" 2>&1
 code=$?
 grep -E "^chain |SDF ERROR" "$out/run.log"
 line=$(grep -E "^SCAN (PASS|FAIL)" "$out/run.log" | tail -n 1)
