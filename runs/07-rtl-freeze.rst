@@ -5,8 +5,13 @@ The RTL is frozen at commit f80a351. Its files under ``rtl/`` have not
 changed since, and the runs from run 9 on are built from them. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-The die outline is fixed with it: 166.32 by 118.80 um, 19,758.8 um2, with
-a core of 162.00 by 114.48 um (18,545.8 um2).
+The die outline is fixed with it: 164.16 by 118.80 um, 19,502.2 um2, with
+a core of 159.84 by 114.48 um (18,298.5 um2). Sized at 52% from the
+synthesis of the frozen RTL, it is 2.16 um narrower than the outline of
+runs 3 to 8, and ``floorplan.tcl`` now sets it directly, so that a later
+synthesis cannot move it. Rebuilt with the outline set, the floorplan has
+the same die, core, macros and pins as that of run 9; only the names of
+1,701 end caps differ.
 
 Last changes
 ------------
