@@ -10,8 +10,8 @@ a core of 159.84 by 114.48 um (18,298.5 um2). Sized at 52% from the
 synthesis of the frozen RTL, it is 2.16 um narrower than the outline of
 runs 3 to 8, and ``floorplan.tcl`` now sets it directly, so that a later
 synthesis cannot move it. Rebuilt with the outline set, the floorplan has
-the same die, core, macros and pins as that of run 9; only the names of
-1,701 end caps differ.
+the same die, core, macros and pins as that of run 9; only 1,701 tap and
+end-cap instances differ, by name or place.
 
 Last changes
 ------------
