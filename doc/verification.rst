@@ -318,7 +318,13 @@ The bench reaches the design through its ports alone, as the sign-off rules
 for benches require. The macro rule of row 16 is therefore checked inside
 the project's model of the macro (``sim/fakeregfile_64x64.sv``), which
 every bench run, the gate-level runs and the four-state run simulate, and
-by name in the four-state run.
+by name in the four-state run. The model starts checking once reset has
+driven the write enable low, because gate-level runs that start from all
+ones write and read word 63 at their first edge, before reset has acted.
+The scan shift run lifts the check with ``+scan_shift``, since shift drives
+the macro pins with chain data. With the check armed this way, the copy
+with the sticky attribute write enable failed the same eleven runs at the
+same times.
 
 Each of these checks was seen to fail on a bad input, in copies of the RTL
 or of the benches outside the repository. The bench's ``partial`` copy
