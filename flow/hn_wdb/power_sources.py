@@ -32,12 +32,14 @@ def feed_points(block):
     height = die.yMax() / DBU
     rails = {"VDD": straps(block, "VDD"), "VSS": straps(block, "VSS")}
     points = {"VDD": [], "VSS": []}
+    # the chip's bump array runs on past the block, so a pad that only
+    # overlaps the die still feeds the straps under it
     column = 0
     x = PITCH / 2
-    while x < width:
+    while x - PAD / 2 < width:
         row = 0
         y = PITCH / 2
-        while y < height:
+        while y - PAD / 2 < height:
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             left, right = x - PAD / 2, x + PAD / 2
             bottom, top = max(y - PAD / 2, 0.0), min(y + PAD / 2, height)
