@@ -4,9 +4,17 @@ Hematite-WDB runs
 Every run that decided something, in order. Timing is at the slow corner
 (SS) with scan flops, clock gates, 5% derates and 33 ps of uncertainty.
 Before the clock tree, clocks are ideal and hold figures mean little.
-Run 6 is timed at SS only, with extracted parasitics. Its DRC count is
-the router's own; the sign-off DRC deck has not run.
-Overflow and DRC count are given once the design is routed.
+Runs 10 to 13 give setup at SS and hold at the worse of SS and FF, runs 12
+and 13 with extracted parasitics. Overflow and DRC count are given once
+the design is routed, and the DRC count is the router's own.
+
+Run 6 was timed at SS only, by the flow's final report. In that report
+the port inputs start from a clock arrival of 296 ps against about 450 ps
+of mean arrival at the registers, so its -37.6 ps of hold on port inputs
+is not right. The report reads the constraints before it extracts, and
+sign-off, which extracts first, gave +7.4 ps at SS and -22.1 ps at FF on
+the same database (record 06). The same holds for the final report of
+run 13.
 
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 #   Run                                RTL      Stage     WNS ps  TNS ps  Hold ps   Overflow  DRC       Cell area
@@ -19,6 +27,11 @@ Overflow and DRC count are given once the design is routed.
 6   detailed route, fill, final        0c6f2ba  routed    +248.6  0       -37.6     0         0 router  8,196 um2
 7   scan order by branch, scan_en tree 0c6f2ba  cts       +31.7   0       -8.9      -         -         59.7% core
 8   macro buffers moved up the tree    0c6f2ba  cts       +31.7   0       -8.9      -         -         59.1% core
+9   second pass, placed                f80a351  placed    +44.3   0       -6.0      -         -         7,130.5 um2
+10  clock tree and repair              f80a351  cts       +14.2   0       +4.7      -         -         8,179.5 um2
+11  global route and repair            f80a351  grt       -1.3    -1.3    +0.3      0         -         8,348.8 um2
+12  detailed route, extracted          f80a351  routed    -25.3   -923.9  -6.9      0         0 router  8,348.8 um2
+13  repair on the routed block         f80a351  eco       +2.5    0       +0.8      0         0 router  8,420.3 um2
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -38,3 +51,7 @@ Records
   utilization in place of cell area.
 * ``06-first-signoff.rst``: the first whole sign-off run, on the routed
   database of run 6, and the fixes that it called for.
+* ``07-rtl-freeze.rst``: the RTL freeze, the outline, and the trace
+  comparison of the last RTL change.
+* ``08-second-pass.rst``: runs 9 to 13 on the frozen RTL, the ECO on the
+  routed block, and the recorded sign-off run.
