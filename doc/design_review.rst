@@ -197,9 +197,9 @@ met by the design as built and gained a directed check each.
        the free-running clock with a reset and are high in R2 alone; only
        the address and data registers sit on the CAM branch.
      - the project's macro model stops any simulation in which a macro
-       writes and reads one word at the same edge, so every bench run and
-       the four-state run check it; ``partial`` (a lone request from idle,
-       then its pick)
+       writes and reads one word at the same edge once reset has acted, so
+       every bench run and the four-state run check it; ``partial`` (a lone
+       request from idle, then its pick)
    * - 17
      - Parity of an absent beat undefined. An entry reused by a 32-byte
        write keeps the earlier line's parity in the absent beat's word.
