@@ -34,7 +34,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_64x64.lef
 
-.PHONY: eco-rtl eco-source eco-trace-compare all synth floorplan global place cts global-route route eco final views gds signoff clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
+.PHONY: eco-rtl eco-source eco-synth eco-layout eco-cells eco-signoff eco-signoff-run eco-front-end eco-trace-compare all synth floorplan global place cts global-route route eco final views gds signoff signoff-run clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -117,55 +117,81 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) $(BUILD)/eco/openroad.log flow/$(DESIGN)/eco.tcl
 
-# final database, netlist, DEF, abstract, SDC, then a timing view and
-# SPEF for each corner, each in a session of its own, and the GDS
+# final database, netlist, DEF and abstract, then the hand-off views
 final: $(BUILD)/route/final.gds views
 $(BUILD)/route/final.odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) $(BUILD)/final/openroad.log flow/$(DESIGN)/final.tcl
 
-views: $(foreach corner,$(CORNERS),$(BUILD)/final/$(DESIGN).$(corner).lib)
-$(BUILD)/final/$(DESIGN).%.lib: $(BUILD)/route/final.odb
-	CORNER=$* $(OPENROAD) $(BUILD)/final/views.$*.log flow/$(DESIGN)/views.tcl
+# hand-off views of a final database, for both revisions: a timing view and
+# SPEF for each corner and the SDC of each mode, each in a session of its
+# own, the pin order and the GDS
+MODES := func shift
+views_of = $(foreach corner,$(CORNERS),$(1)/final/$(DESIGN).$(corner).lib) \
+	$(foreach mode,$(MODES),$(1)/final/$(DESIGN).$(mode).sdc) $(1)/final/$(DESIGN).pin_order.tsv
+
+define handoff
+$(1)/final/$(DESIGN).%.lib: $(1)/route/final.odb
+	BUILD=$(1) CORNER=$$* $(OPENROAD) $(1)/final/views.$$*.log flow/$(DESIGN)/views.tcl
+
+$(1)/final/$(DESIGN).%.sdc: $(1)/route/final.odb constraints/%.sdc
+	BUILD=$(1) SDC_MODE=$$* $(OPENROAD) $(1)/final/sdc.$$*.log flow/$(DESIGN)/final.tcl
+
+$(1)/final/$(DESIGN).pin_order.tsv: $(1)/route/final.odb scripts/pin_order.py
+	python3 scripts/pin_order.py $$< $$@
+
+$(1)/route/final.gds: $(1)/route/final.odb
+	klayout -zz -rd in_def=$(1)/final/$(DESIGN).def -rd top=$(DESIGN) -rd out=$$@ \
+		-rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" \
+		-rd allow_empty='fakeregfile_64x64$$$$' -r flow/$(DESIGN)/gds.py > $(1)/final/gds.log
+endef
+
+$(eval $(call handoff,$(BUILD)))
+
+views: $(call views_of,$(BUILD))
 
 gds: $(BUILD)/route/final.gds
-$(BUILD)/route/final.gds: $(BUILD)/route/final.odb
-	klayout -zz -rd in_def=$(BUILD)/final/$(DESIGN).def -rd top=$(DESIGN) -rd out=$@ \
-		-rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" \
-		-rd allow_empty='fakeregfile_64x64$$' -r flow/$(DESIGN)/gds.py > $(BUILD)/final/gds.log
 
-# clock tree by branch, port registers against the mean, at each corner
-clock-report: $(BUILD)/route/final.odb
-	for corner in SS FF TT; do \
-		DATABASE=$< CORNER=$$corner $(OPENROAD) $(BUILD)/final/clocks.$$corner.log flow/$(DESIGN)/clock_report.tcl || exit 1; \
-	done
-
-# the project's own checks of the final layout
-FINAL_V := $(BUILD)/final/$(DESIGN).v
-FINAL_SPEF := $(BUILD)/final/$(DESIGN).TT.spef
+# the project's own checks of a final layout, the base's unless CHECK_BUILD
+# names another build folder
+CHECK_BUILD := $(BUILD)
+CHECK_OUT := build/scripts
+FINAL_V = $(CHECK_BUILD)/final/$(DESIGN).v
+FINAL_SPEF = $(CHECK_BUILD)/final/$(DESIGN).TT.spef
 OWN_OPENROAD := openroad -exit -no_init -no_splash
 
-vt-share: $(BUILD)/route/final.odb
+# clock tree by branch, port registers against the mean, at each corner
+clock-report: $(CHECK_BUILD)/route/final.odb
+	for corner in SS FF TT; do \
+		BUILD=$(CHECK_BUILD) DATABASE=$< CORNER=$$corner $(OPENROAD) $(CHECK_BUILD)/final/clocks.$$corner.log flow/$(DESIGN)/clock_report.tcl || exit 1; \
+	done
+
+vt-share: $(CHECK_BUILD)/route/final.odb
 	python3 scripts/vt_share.py $<
 
-scan-shift: final
-	tests/scan/run.sh $(FINAL_V) --out build/scripts/scan
+scan-shift: $(CHECK_BUILD)/route/final.odb
+	tests/scan/run.sh $(FINAL_V) --out $(CHECK_OUT)/scan
 
-idle-power: final
-	tests/power/run.sh $(FINAL_V) --spef $(FINAL_SPEF) --out build/scripts/power
+idle-power: $(CHECK_BUILD)/final/$(DESIGN).TT.lib
+	tests/power/run.sh $(FINAL_V) --spef $(FINAL_SPEF) --out $(CHECK_OUT)/power
 
-utilization: $(BUILD)/route/final.odb
+utilization: $(CHECK_BUILD)/route/final.odb
 	$(OWN_OPENROAD) -db $< scripts/utilization.tcl
 
-# the whole flow from a clean checkout to GDS and sign-off; hours, and
-# never in CI. The project's own checks of the final layout run first, and
-# a failing one stops neither the others nor the sign-off run.
+# the whole flow from a clean checkout to GDS and sign-off, the base and
+# then the ECO; hours, and never in CI. The project's own checks of the
+# final layout run first, and a failing one stops neither the others nor
+# the sign-off run.
 PROJECT_CHECKS := clock-report vt-share scan-shift idle-power utilization
 
+# The sign-off runs are targets of their own because make -n runs every
+# recipe line that calls make, and would start them.
 signoff: final
 	status=0; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
+	for check in $(PROJECT_CHECKS) signoff-run eco-signoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full
 
 # checks
 ci: front-end fourstate ci-flow early check-floorplan
@@ -198,12 +224,12 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-# the bump feed points of signoff/hn_wdb.toml, from the floorplan's grid
+# the bump feed points of signoff/hn_wdb.common.toml, from the floorplan's grid
 # the array at the alignment that gives the worst drop of any slice in the
 # row (make bump-sweep); the table signs off that alignment
 BUMP_OFFSET := 24.96 6
 power-sources: $(BUILD)/floorplan/floorplan.odb
-	openroad -python -exit flow/$(DESIGN)/power_sources.py $< signoff/$(DESIGN).toml --offset $(BUMP_OFFSET)
+	openroad -python -exit flow/$(DESIGN)/power_sources.py $< signoff/$(DESIGN).common.toml --offset $(BUMP_OFFSET)
 
 # static IR drop of each rail against the chip's bump array, at every x
 # alignment that the slices of the row see and y in steps of BUMP_STEP um
@@ -229,11 +255,90 @@ eco-rtl: FORCE
 	cp -r rtl tb sim design.json $(ECO_RTL)/
 	patch -d $(ECO_RTL) -p1 -s --no-backup-if-mismatch < eco/credit_reserve.patch
 
-eco-source: FORCE
+# the patched RTL and bench, and a design.json for sign-off that names them
+# from the project's root; the copy keeps its own design.json, whose paths
+# are relative to the copy
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_SOURCE_IN := design.json $(sort $(shell find rtl tb sim model -type f -not -name '*.pyc')) \
+	eco/credit_reserve.patch eco/bench.patch
+
+$(ECO_BUILD)/source.sha: STAMP_IN = $(ECO_SOURCE_IN)
+$(ECO_BUILD)/source.sha: FORCE
+	$(stamp)
+
+eco-source: $(ECO_DESIGN)
+$(ECO_DESIGN): $(ECO_BUILD)/source.sha
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb sim model design.json $(ECO_SOURCE)/
 	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < eco/credit_reserve.patch
-	if [ -f eco/bench.patch ]; then patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < eco/bench.patch; fi
+	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < eco/bench.patch
+	python3 -c 'import json, sys; \
+		design = json.load(open("design.json")); bench = design["bench"]; tree = sys.argv[1] + "/"; \
+		design.update({key: [tree + path for path in design[key]] for key in ("files", "inc")}); \
+		bench.update({key: [tree + path for path in bench[key]] for key in ("files", "inc", "data")}); \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
+
+# synthesis of the patched RTL, for equivalence with the ECO's layout
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_SYNTH_IN := $(ECO_RTL_FILES) $(SETUP) flow/lib/kit.tcl flow/$(DESIGN)/synth.tcl flow/$(DESIGN)/abc.script
+
+$(ECO_BUILD)/synth/inputs.sha: STAMP_IN = $(ECO_SYNTH_IN)
+$(ECO_BUILD)/synth/inputs.sha: FORCE | $(ECO_DESIGN)
+	$(stamp)
+
+eco-synth: $(ECO_BUILD)/synth/$(DESIGN).v
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha
+	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) $(ECO_BUILD)/synth/yosys.log -c flow/$(DESIGN)/synth.tcl
+
+# the ECO's layout on the base's final database: the netlist and placement
+# edit inside the routed-block stage, which repairs hold and routes, then
+# the final stage as in the base
+ECO_BASE := $(BUILD)/route/final.odb
+ECO_STAGE_IN := $(ECO_BASE) eco/credit_reserve_cone.v $(SETUP) $(LIB) $(SDC) \
+	flow/$(DESIGN)/eco_function.tcl flow/$(DESIGN)/eco.tcl
+ECO_FINAL_IN := $(ECO_BUILD)/eco/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/final.tcl \
+	flow/$(DESIGN)/views.tcl flow/$(DESIGN)/gds.py
+
+$(ECO_BUILD)/eco/inputs.sha: STAMP_IN = $(ECO_STAGE_IN)
+$(ECO_BUILD)/eco/inputs.sha: FORCE | $(ECO_BASE)
+	$(stamp)
+
+$(ECO_BUILD)/final/inputs.sha: STAMP_IN = $(ECO_FINAL_IN)
+$(ECO_BUILD)/final/inputs.sha: FORCE | $(ECO_BUILD)/eco/$(DESIGN).odb
+	$(stamp)
+
+$(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
+	BUILD=$(ECO_BUILD) ECO_INPUT=$(ECO_BASE) ECO_EDIT=flow/$(DESIGN)/eco_function.tcl \
+		$(OPENROAD) $(ECO_BUILD)/eco/openroad.log flow/$(DESIGN)/eco.tcl
+
+$(ECO_BUILD)/route/final.odb: $(ECO_BUILD)/final/inputs.sha
+	mkdir -p $(@D)
+	BUILD=$(ECO_BUILD) $(OPENROAD) $(ECO_BUILD)/final/openroad.log flow/$(DESIGN)/final.tcl
+
+$(eval $(call handoff,$(ECO_BUILD)))
+
+eco-layout: $(ECO_BUILD)/route/final.gds $(call views_of,$(ECO_BUILD))
+
+# cells added, moved and resized against the base, and what the ECO must
+# leave as it was
+eco-cells: $(ECO_BUILD)/route/final.odb
+	openroad -python -exit -no_splash scripts/eco_cells.py $(ECO_BASE) $<
+
+# the project's own checks on the ECO's layout, then its sign-off
+eco-signoff: eco-layout eco-synth
+	status=0; \
+	for check in $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$check CHECK_BUILD=$(ECO_BUILD) CHECK_OUT=$(ECO_BUILD)/scripts || status=1; \
+	done; \
+	for check in eco-cells eco-signoff-run; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+eco-signoff-run:
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --record --out $(ECO_BUILD)/signoff/full
+
+# bench, coverage and mutants on the ECO revision
+eco-front-end: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/front-end
 
 # every base bench run on the base RTL and on the ECO RTL, with the field at
 # its reset value, port traces compared cycle for cycle

@@ -4,6 +4,20 @@ source flow/lib/stage.tcl
 set out $build/final
 file mkdir $out
 
+# the SDC of one mode, in a session of its own: each port delay refers to a
+# register's clock pin, and OpenSTA cannot drop such a delay for the next mode
+if {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+  read_corners $repair_flavours
+  read_db $build/route/final.odb
+  read_spef -corner slow $out/$design.spef
+  read_spef -corner fast $out/$design.spef
+  set ::clock_tree_built 1
+  read_constraints constraints/$mode.sdc
+  write_sdc -no_timestamp $out/$design.$mode.sdc
+  exit
+}
+
 read_corners $repair_flavours
 read_db $build/eco/$design.odb
 set_parasitics
@@ -20,7 +34,6 @@ write_abstract_lef -bloat_occupied_layers $out/$design.lef
 read_extracted $out/$design.spef {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-write_sdc -no_timestamp $out/$design.sdc
 report_stage $out final
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/*} false} $out/$design.png
