@@ -5,6 +5,9 @@ set out $build/eco
 file mkdir $out
 set database [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/route/$design.odb"}]
 
+# a functional change of the routed base, when ECO_EDIT names its script
+set edit [expr {[info exists ::env(ECO_EDIT)] ? $::env(ECO_EDIT) : ""}]
+
 read_corners $repair_flavours
 read_db $database
 set_parasitics
@@ -25,7 +28,7 @@ set routed_setup [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
 set routed_electrical [electrical_misses]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" $routed_setup $routed_hold $routed_electrical]
-if {$routed_setup >= $eco_setup_floor && $routed_hold >= $eco_hold_floor && !$routed_electrical} {
+if {$edit eq "" && $routed_setup >= $eco_setup_floor && $routed_hold >= $eco_hold_floor && !$routed_electrical} {
   puts "eco: nothing to repair"
   write_db $out/$design.odb
   exit
@@ -61,10 +64,17 @@ global_route -start_incremental
 
 # slew, capacitance and fanout, then setup, then hold; pin swaps and clones
 # are left out, because they move loads between nets of cells that
-# otherwise stay as they are
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
-repair_hold $eco_hold_margin -skip_pin_swap -skip_gate_cloning -verbose
+# otherwise stay as they are. After a functional change only hold is
+# repaired, with a cap on the buffers, because the change and its repair
+# may add or move no more than 300 cells.
+if {$edit eq ""} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+  repair_hold $eco_hold_margin -skip_pin_swap -skip_gate_cloning -verbose
+} else {
+  source $edit
+  repair_hold $eco_hold_margin -skip_pin_swap -skip_gate_cloning -max_buffer_percent $eco_edit_buffer_percent -verbose
+}
 
 # only new and resized cells are legalized; every other cell is locked
 set block [ord::get_db_block]
@@ -84,9 +94,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# the global route ends before any wire goes, so that it reroutes only the
-# changed nets; with the wires gone first it took the whole block again
+# The incremental route left a fifth of the changed nets with guides that
+# miss a new or moved pin (run 16: 325 of 1,655 nets), which the detailed
+# router then reaches by detours; a fresh global route guides every net.
 global_route -end_incremental
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt
 
 # nets that the repair changed: those whose pins changed, and those of new,
 # moved or resized cells

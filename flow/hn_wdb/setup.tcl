@@ -80,6 +80,8 @@ set eco_hold_floor 5
 set eco_setup_margin 15
 set eco_hold_margin 10
 set eco_slew_margin 10
+# hold buffers after a functional change, in percent of the instances
+set eco_edit_buffer_percent 0.25
 
 # routing
 set top_signal_layer M7

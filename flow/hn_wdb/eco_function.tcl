@@ -1,0 +1,409 @@
+source flow/lib/scan.tcl
+
+# The ECO stage sources this file into its own session, so the edit runs in
+# a proc and its helpers live in a namespace, to avoid overwriting the
+# stage's variables and procs of the same names.
+namespace eval eco_edit {}
+
+proc eco_edit::db_name {name} {
+  return [string map {\[ \\\[ \] \\\]} [string trimleft $name \\]]
+}
+
+proc eco_edit::location_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_edit::centroid {points} {
+  set count [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / $count}]]
+}
+
+proc eco_edit::distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc eco_edit::clock_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return 0 }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return 0 }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
+# the first SI pin that a net reaches through buffers and inverters
+proc eco_edit::next_scan_pin {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_scan_flop $inst] && $pin eq "SI"} { return $inst }
+        if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} { lappend next [[$inst findITerm Y] getNet] }
+      }
+    }
+    set nets $next
+  }
+  return NULL
+}
+
+proc eco_edit::scan_chains {} {
+  set chains {}
+  for {set index 0} {$index < $::chains} {incr index} {
+    set chain {}
+    set net [port_net scan_in\[$index\]]
+    while {[set flop [next_scan_pin $net]] ne "NULL"} {
+      lappend chain $flop
+      if {[llength $chain] > 2 * $::chain_max} { error "scan chain $index does not end" }
+      set net [[$flop findITerm QN] getNet]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# a dead net goes, and with it every combinational cell that fed only it
+proc eco_edit::prune {net} {
+  if {[llength [$net getBTerms]] || [$net isSpecial]} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 0 }
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} { return 0 }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || $other eq $net || [$other isSpecial]} continue
+    if {[$iterm isOutputSignal]} { return 0 }
+    lappend inputs $other
+  }
+  odb::dbNet_destroy $net
+  odb::dbInst_destroy $inst
+  set removed 1
+  foreach input [lsort -unique $inputs] { incr removed [prune $input] }
+  return $removed
+}
+
+proc eco_edit::net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms [lmap iterm [$net getITerms] { $iterm getName }]
+    lappend terms {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    dict set state [$net getName] [lsort $terms]
+  }
+  return $state
+}
+
+
+proc eco_edit::apply {cone_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # driver of every base net that the edit names, as the synthesized netlist
+  # has it; the layout keeps these names on the driver's side of its buffers
+  set drivers {
+    _18744_ _69051_/Y
+    _22263_ _73762_/Y
+    _04651_ {cfg_write_bytes[0]$_DFF_P_/QN}
+    _04644_ {cfg_write_data[4]$_DFF_P_/QN}
+    _04643_ {cfg_write_data[5]$_DFF_P_/QN}
+    _22308_ _73811_/Y
+    _22306_ _73808_/Y
+    _22343_ _73862_/Y
+    _11585_ _55094_/Y
+    _11584_ _55090_/Y
+    _11583_ _55081_/Y
+    _11633_ _56080_/Y
+    _11588_ _55119_/Y
+    _11587_ _55114_/Y
+    _11586_ _55109_/Y
+    _11632_ _56070_/Y
+    _11591_ _55149_/Y
+    _11590_ _55144_/Y
+    _11589_ _55135_/Y
+    _11631_ _56063_/Y
+    _11630_ _56058_/Y
+    _00176_ {cfg_read_word[0]$_DFF_P_/QN}
+    _23773_ _41991_/Y
+    _23768_ _41985_/Y
+    _23744_ _41958_/Y
+    _23893_ _42133_/Y
+    _23885_ _42124_/Y
+  }
+
+  # each cone output takes over every load of a net of the base: the D pin
+  # of credit_term and the read-data terms of s_axi_rdata[4] and [5]
+  set takeovers {
+    credit_term_next _11630_
+    rdata_4_next _23893_
+    rdata_5_next _23885_
+  }
+
+  # the new registers of the ECO synthesis have no enable, so they join an
+  # ungated clock leaf of u_csr
+  set neighbours {u_csr.*}
+
+  # nets that kept a scan_out port's name after the port left them are that
+  # port in the written netlist, with two drivers; the stitching fix came
+  # after the base layout, so they are renamed here, wires and all
+  foreach net [$block getNets] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$net getName] -> index]} continue
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] [$net getName]] >= 0} continue
+    $net rename scan_chain_${index}_tail
+    puts "eco: net [$net getName] renamed from scan_out\[$index\]"
+  }
+
+  set nets_before [net_state]
+
+  # cone
+  set handle [open $cone_file]
+  set text [regsub -all {//[^\n]*} [read $handle] {}]
+  close $handle
+  set start [string first "module" $text]
+  set split [string first ");" $text $start]
+  set end [string first "endmodule" $text $split]
+  if {$start < 0 || $split < 0 || $end < 0} { error "$cone_file: no module" }
+  set header [string range $text $start $split]
+  set body [string range $text [expr {$split + 2}] [expr {$end - 1}]]
+  set inputs {}
+  set outputs {}
+  foreach {- direction name} [regexp -all -inline {(input|output)\s+([^\s,]+)} $header] {
+    lappend ${direction}s $name
+  }
+  set cells {}
+  foreach statement [split $body ";"] {
+    set statement [string trim $statement]
+    if {$statement eq "" || [string match wire* $statement]} continue
+    if {![regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> master name pins]} { error "$cone_file: cannot read '$statement'" }
+    set connections {}
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^\s()]*)\s*\)} $pins] { lappend connections $pin $net }
+    lappend cells [list $master [db_name $name] $connections]
+  }
+
+  # base nets and their drivers
+  dict for {name old} $takeovers {
+    if {$name ni $outputs} { error "$name is not an output of $cone_file" }
+  }
+  set problems {}
+  foreach name [lsort -unique [concat $inputs [dict values $takeovers]]] {
+    if {![dict exists $drivers $name]} {
+      lappend problems "net $name has no expected driver in the edit's list"
+      continue
+    }
+    set expected [dict get $drivers $name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend problems "net $name (driven by $expected) is not in the block"
+      continue
+    }
+    set driver [driver_of $net]
+    set found [expr {$driver eq "NULL" ? "nothing" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    if {$found ne [db_name $expected]} { lappend problems "net $name is driven by $found, expected $expected" }
+  }
+  if {[llength $problems]} {
+    foreach problem $problems { puts "eco: $problem" }
+    error "[llength $problems] base nets of the edit are missing or have another driver"
+  }
+
+  # loads that the outputs take over, recorded before the cone reads the same nets
+  set moves {}
+  dict for {name old} $takeovers {
+    foreach iterm [[$block findNet $old] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend moves [list $iterm $name]
+        puts "eco: $name takes [$iterm getName] from $old"
+      }
+    }
+  }
+
+  set nets [dict create]
+  foreach name $inputs { dict set nets $name [$block findNet $name] }
+  set added {}
+  set flops {}
+  foreach cell $cells {
+    lassign $cell master_name name connections
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "no master $master_name" }
+    if {[$block findInst $name] ne "NULL"} { error "instance $name already exists" }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net_name} $connections {
+      if {$net_name eq ""} continue
+      if {![dict exists $nets $net_name]} {
+        if {[$block findNet $net_name] ne "NULL"} { error "net $net_name already exists" }
+        dict set nets $net_name [odb::dbNet_create $block $net_name]
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} { error "$master_name has no pin $pin" }
+      $iterm connect [dict get $nets $net_name]
+    }
+    lappend added $inst
+    if {[is_scan_flop $inst]} { lappend flops $inst }
+  }
+
+  foreach move $moves {
+    lassign $move iterm name
+    $iterm disconnect
+    $iterm connect [dict get $nets $name]
+  }
+  set removed 0
+  dict for {name old} $takeovers {
+    set net [$block findNet $old]
+    if {$net ne "NULL"} { incr removed [prune $net] }
+  }
+  puts "eco: [llength $added] cells added, $removed unloaded cells removed"
+
+  # first places: beside the existing cells on the cone's own nets, then
+  # the new cells among each other; clock, scan enable and wide nets aside.
+  # A cone input counts only at its driver, because a driver-side net also
+  # reaches the layout's buffers, and those can stand far off.
+  set fixed [dict create]
+  set place [dict create]
+  foreach inst $added {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[llength [$net getITerms]] > 24} continue
+      set input [expr {[$net getName] in $inputs}]
+      foreach other [$net getITerms] {
+        if {[$other getInst] in $added} continue
+        if {$input && ![$other isOutputSignal]} continue
+        lappend points [location_of [$other getInst]]
+      }
+    }
+    dict set fixed [$inst getName] $points
+  }
+  set core [$block getCoreArea]
+  foreach inst $added {
+    set points [dict get $fixed [$inst getName]]
+    if {![llength $points]} { set points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]] }
+    dict set place [$inst getName] [centroid $points]
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $added {
+      set points [dict get $fixed [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer ne $inst && $peer in $added} { lappend points [dict get $place [$peer getName]] }
+        }
+      }
+      if {[llength $points]} { dict set place [$inst getName] [centroid $points] }
+    }
+  }
+  foreach inst $added {
+    lassign [dict get $place [$inst getName]] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+
+  # clock and scan enable of the nearest ungated neighbour
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {$inst in $added || ![is_scan_flop $inst]} continue
+    if {![string match $neighbours [$inst getName]] || [clock_gated $inst]} continue
+    lappend candidates $inst
+  }
+  if {![llength $candidates]} { error "no ungated register matches $neighbours" }
+  foreach flop $flops {
+    set here [location_of $flop]
+    set nearest [lindex [lsort -integer -index 1 [lmap inst $candidates { list $inst [distance $here [location_of $inst]] }]] 0 0]
+    foreach pin {CLK SE} {
+      [$flop findITerm $pin] connect [[$nearest findITerm $pin] getNet]
+    }
+    puts "eco: [$flop getName] clocked with [$nearest getName] on [[[$flop findITerm CLK] getNet] getName], root [clock_root $flop]"
+  }
+
+  # scan: each new flop goes in ahead of the nearest flop on the same clock
+  # whose chain has room; every SDFH inverts, so a chain's parity follows its
+  # length
+  set chain_of [dict create]
+  set lengths {}
+  set index 0
+  foreach chain [scan_chains] {
+    foreach inst $chain { dict set chain_of [$inst getName] $index }
+    lappend lengths [llength $chain]
+    incr index
+  }
+  set total [tcl::mathop::+ {*}$lengths]
+  set scan_count 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && $inst ni $flops} { incr scan_count }
+  }
+  if {$total != $scan_count} { error "the chains hold $total of $scan_count scan flops" }
+  set lengths_before $lengths
+  foreach flop $flops {
+    set here [location_of $flop]
+    set root [clock_root $flop]
+    set best ""
+    set best_distance -1
+    dict for {name index} $chain_of {
+      if {[lindex $lengths $index] >= $::chain_max} continue
+      set inst [$block findInst $name]
+      if {[clock_root $inst] ne $root} continue
+      set d [distance $here [location_of $inst]]
+      if {$best_distance < 0 || $d < $best_distance} {
+        set best $inst
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} { error "no scan chain on $root has room for [$flop getName]" }
+    set index [dict get $chain_of [$best getName]]
+    set link [$best findITerm SI]
+    set net [$link getNet]
+    [$flop findITerm SI] connect $net
+    $link disconnect
+    $link connect [[$flop findITerm QN] getNet]
+    dict set chain_of [$flop getName] $index
+    lset lengths $index [expr {[lindex $lengths $index] + 1}]
+    puts "eco: [$flop getName] in chain $index ahead of [$best getName], [lindex $lengths $index] flops"
+  }
+  set index 0
+  foreach chain [scan_chains] {
+    if {[llength $chain] != [lindex $lengths $index]} { error "chain $index holds [llength $chain] flops, expected [lindex $lengths $index]" }
+    if {[llength $chain] != [lindex $lengths_before $index]} {
+      puts "eco: chain $index [lindex $lengths_before $index] -> [llength $chain] flops, parity [expr {[lindex $lengths_before $index] % 2}] -> [expr {[llength $chain] % 2}]"
+    }
+    incr index
+  }
+
+  # every input pin of a new cell is connected
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { error "[$iterm getName] of the ECO is not connected" }
+    }
+  }
+
+  # new cells and changed nets, for the stage to legalize and route
+  set ::eco_added [lmap inst $added { $inst getName }]
+  set ::eco_nets {}
+  dict for {name terms} [net_state] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $terms} { lappend ::eco_nets $name }
+  }
+  puts "eco: [llength $::eco_nets] nets new or changed"
+}
+
+eco_edit::apply [expr {[info exists ::env(ECO_CONE)] ? $::env(ECO_CONE) : "eco/credit_reserve_cone.v"}]
