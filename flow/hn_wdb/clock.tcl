@@ -40,7 +40,8 @@ clear_branches
 # tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -repair_clock_nets -apply_ndr none
 estimate_parasitics -placement
 clear_branches
 
@@ -224,6 +225,51 @@ proc delay_root {net sinks target corner} {
   return $now
 }
 
+# a buffer less at the port side of a root chain
+proc remove_root_buffer {net} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet $net]
+  set loads [lmap iterm [$port_net getITerms] { $iterm getInst }]
+  if {[llength $loads] != 1 || ![string match delay_* [[lindex $loads 0] getName]]} { return 0 }
+  set buffer [lindex $loads 0]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# a rooted branch's sinks to the core mean plus bias ps for each buffer of
+# its root chain, with buffers added or taken away at the root
+proc rebalance_root {net sinks bias corner refresh} {
+  set base [string map {\\ "" [ _ ] _ . _} $net]
+  for {set round 0} {$round < 4} {incr round} {
+    set count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] delay_${base}_*]]
+    set target [expr {[core_mean $corner] + $bias * $count}]
+    set now [mean [latencies $sinks $corner]]
+    set excess [expr {$now - $target}]
+    puts [format "%s: sinks at %.1f ps, target %.1f ps, %d buffers" $net $now $target $count]
+    if {abs($excess) <= $::delay_step / 2.0} break
+    set change [expr {max(1, round(abs($excess) / $::delay_step))}]
+    for {set index 0} {$index < $change} {incr index} {
+      if {$excess < 0} {
+        set next $count
+        while {[[ord::get_db_block] findInst delay_${base}_$next] ne "NULL"} { incr next }
+        root_buffer $net $next
+        incr count
+      } elseif {![remove_root_buffer $net]} {
+        break
+      }
+    }
+    {*}$refresh
+    clear_branches
+  }
+}
+
 balance_subtrees slow $subtree_tolerance {estimate_parasitics -placement}
 clear_branches
 
@@ -290,6 +336,13 @@ global_route -start_incremental
 balance_subtrees slow $subtree_tolerance reroute
 clear_branches
 hoist_capture_gates
+reroute
+clear_branches
+
+# aclk again on these wires; its root chain extracts about chain_bias ps a
+# buffer faster than global route has it, so it is set that much late
+set registers [register_pins]
+rebalance_root aclk [dict get $registers aclk] $chain_bias slow reroute
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -55,6 +55,10 @@ set bump_size 16.0
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer M5
+# leaf clusters; the builder's own choice of 50 um left 212 registers of
+# run 16 more than 15 um from their leaf buffer, up to 47 um
+set cluster_size 12
+set cluster_diameter 20
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20
 set delay_limit 24
@@ -64,6 +68,9 @@ set port_lead 35
 set macro_lead 40
 set subtree_tolerance 12
 set aclk_offset_limit 30
+# ps a root delay buffer by which extraction is faster than global route;
+# run 16's aclk chain of 14 buffers was 24 ps earlier, against the mean
+set chain_bias 1.7
 
 # timing repair, in ps
 # the delay cells under the platform's *xp* dont-use pattern are freed for
