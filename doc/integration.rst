@@ -1,7 +1,7 @@
 Hematite-WDB integration notes
 ==============================
 
-``hn_wdb`` is a hard block of 166.32 by 118.80 um, one in each home-node
+``hn_wdb`` is a hard block of 164.16 by 118.80 um, one in each home-node
 slice. It is placed with its east edge against the next slice, which is
 why that edge carries no pins. This note states what the chip must
 provide around the block. The port-visible behaviour is in the interface
@@ -83,8 +83,20 @@ until software sets ``CTRL.REQ_EN``. Software must first wait until the
 mesh holds no beat for a DBID given before the reset, and then clear
 ``ERR_STATUS``, since such beats set ``BAD_BEAT`` as they are discarded.
 
-In this revision ``CTRL.CREDIT_RESERVE`` reads 1 and ignores writes, and
-software must write it only with 1.
+In the base revision ``CTRL.CREDIT_RESERVE`` reads 1 and ignores writes,
+and software must write it only with 1.
+
+In the ECO revision the field is writable, resets to 1 with the core, and
+keeps its value through a register-slave reset. A line is released only
+while each memory-side DAT link holds at least ``CREDIT_RESERVE`` credits,
+so that ``CREDIT_RESERVE`` - 1 credits of each link stay free for the
+controller's retries. It may be written at any time, and the release rule
+uses the new value from the cycle after the write takes effect
+(Hematite-WDB interface, ECO revision). A write of 0 leaves the field unchanged and sets
+``ERR_STATUS.BAD_RESERVE``, which is cleared by writing 1 to it. Software
+must not set the field above the credits that the controller grants each
+DAT link, and the controller must grant 5 + ``CREDIT_RESERVE`` credits on
+each DAT link for one line a cycle.
 
 Memory controller
 -----------------
@@ -103,3 +115,25 @@ Chain 15 holds the 86 ``aclk`` flops and chains 0 to 14 the ``clk`` flops,
 578 or 579 each. ASAP7's scan flop has only an inverted output, so data
 inverts at every cell of a chain. Shift holds ``scan_en`` and
 ``test_mode`` high.
+
+Hand-off views
+--------------
+
+``make views`` writes these into ``build/hn_wdb/final`` for the base and
+``make eco-layout`` into ``build/hn_wdb_eco/final`` for the ECO revision,
+each from its own final database. None of them is kept in the repository.
+
+======================== ====================================================
+File                     Content
+======================== ====================================================
+``hn_wdb.v``             final netlist, with ``hn_wdb.pwr.v`` carrying supplies
+``hn_wdb.lef``           abstract, M1 to M7 blocked over the core
+``hn_wdb.{SS,TT,FF}.lib`` timing view of each corner, each written alone after
+                         extraction and without port driving cells
+``hn_wdb.{SS,TT,FF}.spef`` extracted parasitics of each corner
+``hn_wdb.func.sdc``,     constraints of each mode, as sign-off reads them
+``hn_wdb.shift.sdc``
+``hn_wdb.pin_order.tsv`` edge, order along the edge, layer and position of
+                         every pin (``scripts/pin_order.py``)
+``route/final.gds``      layout
+======================== ====================================================
