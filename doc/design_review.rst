@@ -360,3 +360,43 @@ below changed the text; none changed the design as planned.
        reset leaves it, as it leaves every core register.
      - ECO bench (each reset alone with the field at 3, and a read in the
        first cycle after each)
+   * - 31
+     - Port registers up to 66.7 ps after the clk mean on global-routed
+       wires and 60.2 ps extracted (run 16), against 55.6 ps. The tree
+       builder chose leaf clusters within 50 um, and 212 registers sat more
+       than 15 um from their leaf buffer, up to 47 um, which spread the
+       line-buffer branch over 80 ps.
+     - serious
+     - Leaf clusters of at most 12 sinks within 20 um. Four changes that
+       moved or split the late registers' clock pins, or delayed whole
+       branches, were tried first and made it worse (runs, record 11).
+     - sign-off ``clocks`` on run 18; clock stage table on global-routed
+       wires
+   * - 32
+     - ``aclk`` 42.5 ps before the clk mean at SS, extracted (run 16),
+       against the clock report's 30 ps. Its root chain of 14 buffers
+       extracts about 1.7 ps a buffer faster than its global-routed
+       estimate.
+     - moderate
+     - ``aclk`` is delayed again on global-routed wires, to the clk mean
+       plus 1.7 ps for each buffer of its chain.
+     - ``make clock-report`` on run 18
+   * - 33
+     - After the repair on the routed block, 325 of 1,655 changed nets had
+       a pin outside their global-route guides (run 16), because the
+       incremental global route left them as they were.
+     - moderate
+     - A fresh global route before the new route. It made no difference to
+       the slack after the route (-32.7 and -15.6 ps against -33.9 and
+       -12.8 ps on run 16's database).
+     - runs, record 11
+   * - 34
+     - The repair on the routed block is undone by its own route. Every
+       signal net, clock nets included, is routed again, and the clock
+       arrivals move: on run 17, hold at ``u_attr_store.entry[0]`` went
+       from at least +10 ps before the route to -18.6 ps after it.
+     - serious
+     - None yet. Keeping the untouched wires, or the clock nets' alone,
+       breaks the detailed router's reading of them (runs, record 11), so
+       the item stays open.
+     - ``signoff/pending`` (``hn_wdb:slack``)

@@ -2,7 +2,8 @@ Hematite-WDB sign-off scripts
 =============================
 
 The sign-off command judges most of ``hn_wdb``. Five short checks of the
-project cover what it leaves out: the share of SLVT cells, a shift
+project, and for the ECO revision a sixth that counts its cells, cover
+what it leaves out: the share of SLVT cells, a shift
 simulation of the scan chains, idle power against the sustained workload,
 the clock tree by branch (part of the flow), and the utilization of the core and of the
 control column. Each takes its database or netlist as an argument, prints
@@ -134,6 +135,25 @@ area) and the density of the control column. It sources
 ``region_density``. Fill and decap are removed in memory before either
 figure is taken, because ``region_density`` counts every instance.
 
+ECO cell count
+--------------
+
+``openroad -python -exit scripts/eco_cells.py BASE.odb ECO.odb [--limit N]``
+compares the ECO revision's database with the base's final one. It counts
+the standard cells added, removed, moved and resized (fill and taps aside)
+and fails when their sum passes 300, or when any macro, pin shape,
+clock-tree cell (clock buffer, inverter or gate) or supply wire differs
+from the base. ``make eco-cells`` runs it on the two final databases. On
+run 18's ECO it gave 50 added, 10 removed, none moved or resized.
+
+Pin order
+---------
+
+``scripts/pin_order.py FINAL.odb OUTPUT.tsv`` writes the hand-off pin
+order: edge, order along the edge, layer and position of every signal
+pin. It is a generator, not a check, but it exits with 1 on a pin that
+has no shape or does not touch the die edge.
+
 Results
 -------
 
@@ -191,4 +211,9 @@ clock tree          the database after the clock tree, before the tree was balan
                     capture gates) more than 55 ps from the mean (worst -172.4 ps)
 utilization         the placed database with 3,000 buffers added in the control
                     column: control column 85.2%, FAIL; no database given: FAIL
+ECO cell count      an ECO database with one clock buffer moved one site: FAIL, the
+                    clock-tree cell named; a limit of 10: FAIL, 34 cells against 10;
+                    a missing database: FAIL
+pin order           a pin moved inward from its edge, and a missing database: exit 1,
+                    nothing written
 =================== ====================================================================

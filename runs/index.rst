@@ -43,6 +43,14 @@ run 13.
 16  repair and full new route          f80a351  eco       -33.9   -184.0  -12.8     0         0 router  7,939.3 um2
     (d834d17); netlist fault at
     three ``scan_out`` ports
+17  clean ``make signoff``, f5a61e4    f80a351  routed    -37.6   -834.2  -5.3      0         0 router  7,822.5 um2
+    (stitching fixed; record 11)
+17  repair and full new route          f80a351  eco       +5.7    0       -18.6     0         0 router  7,899.4 um2
+18  clean ``make signoff``, 7ef86f9    f80a351  cts       +16.4   0       +7.4      -         -         7,507.5 um2
+    (20 um leaf clusters; record 11)
+18  global route and repair            f80a351  grt       +10.6   0       +8.0      0         -         7,713.2 um2
+18  detailed route, extracted          f80a351  routed    -21.4   -547.5  +0.5      0         0 router  7,713.2 um2
+18  repair and full new route          f80a351  eco       -6.1    -19.0   -1.8      0         0 router  7,730.6 um2
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -70,3 +78,8 @@ Records
   hold buffers by class, the clock wire estimate against extraction, the
   report fixes, the repair on the routed block, and the drop at every
   alignment of the bump array.
+* ``10-eco-revision.rst``: the ECO revision's review, patch, bench rows
+  and trace comparison.
+* ``11-eco-stage-and-clock-clusters.rst``: runs 17 and 18, the repair on
+  the routed block and why it routes every net again, the port-register
+  trials and the leaf clusters, and the first ECO layout and sign-off.
