@@ -95,8 +95,8 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # The incremental route left a fifth of the changed nets with guides that
-# miss a new or moved pin (run 16: 325 of 1,655 nets), which the detailed
-# router then reaches by detours; a fresh global route guides every net.
+# miss a new or moved pin (run 16: 325 of 1,655 nets), so a fresh global
+# route guides every net. On run 16 it did not change the routed slack.
 global_route -end_incremental
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
