@@ -123,17 +123,17 @@ Hand-off views
 ``make eco-layout`` into ``build/hn_wdb_eco/final`` for the ECO revision,
 each from its own final database. None of them is kept in the repository.
 
-======================== ====================================================
-File                     Content
-======================== ====================================================
-``hn_wdb.v``             final netlist, with ``hn_wdb.pwr.v`` carrying supplies
-``hn_wdb.lef``           abstract, M1 to M7 blocked over the core
-``hn_wdb.{SS,TT,FF}.lib`` timing view of each corner, each written alone after
-                         extraction and without port driving cells
-``hn_wdb.{SS,TT,FF}.spef`` extracted parasitics of each corner
-``hn_wdb.func.sdc``,     constraints of each mode, as sign-off reads them
+============================ ========================================================
+File                         Content
+============================ ========================================================
+``hn_wdb.v``                 final netlist, with ``hn_wdb.pwr.v`` carrying supplies
+``hn_wdb.lef``               abstract, with the layers in use blocked over the core
+``hn_wdb.{SS,TT,FF}.lib``    timing view of each corner, each written alone after
+                             extraction and without port driving cells
+``hn_wdb.{SS,TT,FF}.spef``   extracted parasitics of each corner
+``hn_wdb.func.sdc``,         constraints of each mode, as sign-off reads them
 ``hn_wdb.shift.sdc``
-``hn_wdb.pin_order.tsv`` edge, order along the edge, layer and position of
-                         every pin (``scripts/pin_order.py``)
-``route/final.gds``      layout
-======================== ====================================================
+``hn_wdb.pin_order.tsv``     edge, order along the edge, layer and position of
+                             every pin (``scripts/pin_order.py``)
+``route/final.gds``          layout
+============================ ========================================================
