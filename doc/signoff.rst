@@ -2,11 +2,10 @@ Hematite-WDB sign-off scripts
 =============================
 
 The sign-off command judges most of ``hn_wdb``. Five short checks of the
-project, and for the ECO revision a sixth that counts its cells, cover
-what it leaves out: the share of SLVT cells, a shift
+project cover what it leaves out: the share of SLVT cells, a shift
 simulation of the scan chains, idle power against the sustained workload,
 the clock tree by branch (part of the flow), and the utilization of the core and of the
-control column. Each takes its database or netlist as an argument, prints
+control column. A sixth counts the cells that the ECO revision changes. Each takes its database or netlist as an argument, prints
 one verdict line with its figure, and exits with 1 when the figure misses
 its limit or when it cannot run. A missing file, a line that cannot be
 parsed, a tool that stops and a run without a verdict all count as
@@ -140,7 +139,7 @@ ECO cell count
 
 ``openroad -python -exit scripts/eco_cells.py BASE.odb ECO.odb [--limit N]``
 compares the ECO revision's database with the base's final one. It counts
-the standard cells added, removed, moved and resized (fill and taps aside)
+the cells added, removed, moved and resized (fill aside)
 and fails when their sum passes 300, or when any macro, pin shape,
 clock-tree cell (clock buffer, inverter or gate) or supply wire differs
 from the base. ``make eco-cells`` runs it on the two final databases. On

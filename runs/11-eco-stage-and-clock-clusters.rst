@@ -231,8 +231,9 @@ The same stage, with the fresh global route, on run 18's final database
 (``make eco-layout`` of commit 7ef86f9, eight threads): the edit added 24
 cells and removed 10, the capped hold repair added 26 buffers, and the
 route left setup at -6.9 ps and hold at +9.4 ps. The new registers joined
-``clknet_leaf_5_clk_regs`` and ``clknet_leaf_6_clk_regs`` and chains 0
-and 1. The commands of ``make eco-signoff`` gave:
+``clknet_leaf_5_clk_regs`` and ``clknet_leaf_6_clk_regs``, two of them
+chain 0 (578 to 580 flops) and one chain 4 (579 to 580). The commands of
+``make eco-signoff`` gave:
 
 ================== ===============================================================
 Check              ECO on run 18
