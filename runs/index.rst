@@ -8,6 +8,9 @@ Runs 10 to 13 give setup at SS and hold at the worse of SS and FF, runs 12
 and 13 with extracted parasitics. Overflow and DRC count are given once
 the design is routed, and the DRC count is the router's own.
 
+Rows marked ECO in the RTL column are the ECO revision (the frozen RTL
+with ``eco/credit_reserve.patch``), built on the base's final database.
+
 Run 6 was timed at SS only, by the flow's final report. In that report
 the port inputs start from a clock arrival of 296 ps against about 450 ps
 of mean arrival at the registers, so its -37.6 ps of hold on port inputs
@@ -55,6 +58,15 @@ run 13.
     repair and full new route
     (12ab17f; record 12)
 19  threshold-voltage trim, 15 swaps   f80a351  eco       +10.2   0       +8.4      0         0 router  7,731.1 um2
+21  clean ``make signoff``, a48ceef    f80a351  cts       +16.4   0       +7.4      -         -         7,507.5 um2
+    (record 13)
+21  global route and repair            f80a351  grt       +10.6   0       +8.0      0         -         7,713.2 um2
+21  detailed route, extracted          f80a351  routed    -21.4   -547.5  +0.5      0         0 router  7,713.2 um2
+21  repair and full new route          f80a351  eco       -10.5   -72.2   -1.8      0         0 router  7,731.1 um2
+21  threshold-voltage trim, 15 swaps   f80a351  eco       +10.2   0       +8.4      0         0 router  7,731.1 um2
+21  ECO revision: change, 14 hold      ECO      eco       +7.8    0       +9.3      0         0 router  7,735.2 um2
+    buffers, full new route
+21  ECO revision, trim, 1 swap         ECO      eco       +10.5   0       +9.3      0         0 router  7,735.2 um2
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -91,3 +103,5 @@ Records
   registers, the threshold-voltage trim after the route, the two faults of
   writing the layout that run 19a found, and the sign-off of both
   revisions.
+* ``13-clean-checkout-run.rst``: run 21, one ``make signoff`` from a clean
+  checkout that built and signed off both revisions.
