@@ -13,7 +13,7 @@ tree, global-route, routed, routed-block and final databases. Of the
 intermediate databases compared, only the detailed placement's differed
 from run 18's, in one cell: inverter ``_59429_`` stands at the same place
 in orientation R0 against MY. The clock stage's database built from it was
-identical again, so run 19's figures are run 21's.
+identical again, so run 21's base figures are run 19's.
 
 Stage times
 -----------
