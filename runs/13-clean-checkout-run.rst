@@ -77,9 +77,10 @@ The cause was not found. OpenROAD's global router is known to write
 different results from identical runs in some cases (OpenROAD issue
 "Global route non-determinism in sky130hd/microwatt"), which would show
 first at track assignment, but the two runs' guides were not compared.
-From there the ECO layout is run 21's own. Its route left +7.8 ps of setup (run 19: +4.9 ps) and
-+9.3 ps of hold, and the trim needed one swap (``_48844_``, AND3 from L to
-SL, on the path to ``u_dep_matrix.depends[316]``) where run 19 made 11.
+From there the ECO layout is run 21's own. Its route left +7.8 ps of
+setup (run 19: +4.9 ps) and +9.3 ps of hold, and the trim needed one swap
+(``_48844_``, AND3 from L to SL, on the path to
+``u_dep_matrix.depends[316]``) where run 19 made 11.
 
 ================= ==========================================================
 Check             Run 21, ECO revision
