@@ -32,6 +32,42 @@ read_constraints constraints/func.sdc
 lassign [clock_table $corner $port_skew_limit $aclk_offset_limit] lines failures
 puts "clock tree of $database at $corner, [expr {$routed ? "extracted" : "estimated"}]"
 puts [join $lines \n]
+
+# the clock gate nearest above a register's clock pin, else its branch
+proc port_group {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return [net_branch [[sta::sta_to_db_pin $pin] getNet]] }
+    if {[is_clock_gate $driver]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [net_branch [[sta::sta_to_db_pin $pin] getNet]] }
+    set net [$input getNet]
+  }
+}
+
+# port registers by group, against their own clock's mean
+set core {}
+set registers [register_pins]
+foreach branch {free u_matrix_gate u_cam_gate u_line_gate} { lappend core {*}[dict get $registers $branch] }
+set means [dict create clk [mean [latencies $core $corner]] aclk [mean [latencies [dict get $registers aclk] $corner]]]
+set groups [dict create]
+foreach pin [port_register_pins $async_inputs] {
+  set value [pin_latency $pin $corner]
+  if {$value eq ""} continue
+  set clock [expr {[net_branch [[sta::sta_to_db_pin $pin] getNet]] eq "aclk" ? "aclk" : "clk"}]
+  dict lappend groups [port_group $pin] [expr {$value - [dict get $means $clock]}]
+}
+puts [format "%-44s %6s %8s %8s %8s" "port registers by gate or branch" sinks least mean most]
+foreach group [lsort [dict keys $groups]] {
+  set offsets [dict get $groups $group]
+  puts [format "%-44s %6d %+8.1f %+8.1f %+8.1f" $group [llength $offsets] \
+    [tcl::mathfunc::min {*}$offsets] [mean $offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} { error "[llength $failures] clock tree limits broken" }
 puts "clock tree limits met"

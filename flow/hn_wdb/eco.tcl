@@ -90,7 +90,7 @@ if {$edit eq ""} {
   repair_hold $eco_hold_margin -skip_pin_swap -skip_gate_cloning -verbose
 } else {
   source $edit
-  repair_hold $eco_hold_margin -skip_pin_swap -skip_gate_cloning -max_buffer_percent $eco_edit_buffer_percent -verbose
+  repair_hold $eco_edit_hold_margin -skip_pin_swap -skip_gate_cloning -max_buffer_percent $eco_edit_buffer_percent -verbose
 }
 
 # only new and resized cells are legalized; every other cell is locked

@@ -87,7 +87,9 @@ set eco_hold_floor 5
 set eco_setup_margin 15
 set eco_hold_margin 10
 set eco_slew_margin 10
-# hold buffers after a functional change, in percent of the instances
+# hold after a functional change: its own margin, because the buffer cap
+# stops the repair (RSZ-0060) where a wider margin reaches many endpoints
+set eco_edit_hold_margin 10
 set eco_edit_buffer_percent 0.25
 
 # routing
