@@ -79,6 +79,26 @@ global_route -start_incremental
 # clock pins with a slow edge, on the base only
 if {$edit eq ""} { repair_leaf_slew $leaf_slew_limit $leaf_far_distance }
 
+# A grade that sets port_settle_margin holds each capture gate's registers
+# within the port limit less that margin of the extracted mean, with delay
+# buffers of about delay_step ps each in front of the gate's clock pin. The
+# tree's estimates placed them up to 20 ps further ahead than extraction
+# does (run 25), and no delay before the route can be read this exactly.
+if {$edit eq "" && $port_settle_margin ne ""} {
+  set mean [core_mean slow]
+  set bound [expr {$port_skew_limit - $port_settle_margin}]
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $gate] || ![string match $capture_gates [$gate getName]]} continue
+    set offsets [lmap value [latencies [subtree_registers [[$gate findITerm GCLK] getNet]] slow] { expr {$value - $mean} }]
+    set least [tcl::mathfunc::min {*}$offsets]
+    set most [tcl::mathfunc::max {*}$offsets]
+    set count [expr {max(0, int(ceil((-$least - $bound) / double($delay_step))))}]
+    while {$count && $most + $count * $delay_step > $bound} { incr count -1 }
+    puts [format "eco: %s registers %+.1f to %+.1f ps from the mean, %d delay buffers" [$gate getName] $least $most $count]
+    for {set index 0} {$index < $count} {incr index} { pin_delay [$gate findITerm CLK] }
+  }
+}
+
 # slew, capacitance and fanout, then setup, then hold; pin swaps and clones
 # are left out, because they move loads between nets of cells that
 # otherwise stay as they are. After a functional change only hold is

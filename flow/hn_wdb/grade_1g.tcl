@@ -6,9 +6,11 @@ set clock_period 1000
 # port registers against the mean arrival: 5% of the period at sign-off
 set port_skew_limit 50
 
-# run 25 led the port registers by 35 ps after the tree and ended 55.6 ps
-# from the extracted mean; 24 ps leaves the same drift 5 ps inside 50
-set port_lead 24
+# the tree's 35 ps lead left the beat registers of run 25 45 ps ahead of
+# the extracted mean on average, and up to 55.6; the routed-block stage
+# brings each capture gate's registers within 44, and the new route moves
+# them by a few ps
+set port_settle_margin 6
 
 # run 25 left 5 slew misses of up to 5% after the routed block's new route,
 # and hold 4.3 ps after 20 ps lost to it; both repairs aim further ahead

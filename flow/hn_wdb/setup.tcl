@@ -65,6 +65,9 @@ set delay_limit 24
 set port_skew_limit 55
 set capture_gates {*u_capture_gate.u_icg}
 set port_lead 35
+# delay on the routed block for capture gates whose registers lead by more
+# than the port limit less this margin; none unless a grade sets it
+set port_settle_margin ""
 set macro_lead 40
 set subtree_tolerance 12
 set aclk_offset_limit 30

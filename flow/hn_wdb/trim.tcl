@@ -7,9 +7,10 @@
 # flavour, a cell on a hold miss to a slower one, and each swap is kept
 # only if it improves its own path, leaves the other check within its
 # target at both corners (or no worse), and adds no slew or capacitance
-# miss. Clock gates, macros and every cell that drives a clock net keep
-# their flavour, so the clock tree is untouched; a launch register may
-# change flavour, on its own paths' account. Targets and the round limit,
+# miss; the driver of a net with a slew or capacitance miss goes to a
+# faster flavour. Clock gates, macros and every cell that drives a clock
+# net keep their flavour, so the clock tree is untouched; a launch
+# register may change flavour, on its own paths' account. Targets and the round limit,
 # in ps and counts: trim_setup_target, trim_hold_target, trim_rounds
 
 namespace eval trim {
@@ -133,17 +134,71 @@ proc trim::pass {kind target other_target} {
   return $changed
 }
 
+# pins over their slew or capacitance limit, from the timer's own report
+proc trim::electrical_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name]} { lappend pins $name }
+  }
+  if {[llength $pins] < [electrical]} { error "trim: [electrical] slew or capacitance misses, [llength $pins] read from the report" }
+  return [lsort -unique $pins]
+}
+
+# the driver of each net with a slew or capacitance miss goes to a faster
+# flavour, which drives harder from the same outline and pins; a swap is
+# kept if the misses fall and hold stays within its target, or no worse
+proc trim::electrical_pass {hold_target} {
+  variable swaps
+  variable log
+  variable cells
+  set changed 0
+  foreach name [electrical_pins] {
+    set pin [sta::find_pin $name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [string match ICG* [[$driver getMaster] getName]]} continue
+    set inst [sta::find_instance [$driver getName]]
+    set to [flavour $inst faster]
+    if {$to eq ""} continue
+    set from [master $inst]
+    set before [electrical]
+    set hold_before [worst hold]
+    swap $inst $to
+    set after [electrical]
+    set hold_after [worst hold]
+    if {$after >= $before || ($hold_after < $hold_target && $hold_after < $hold_before)} {
+      swap [sta::find_instance [$driver getName]] $from
+      continue
+    }
+    incr swaps
+    incr changed
+    lappend cells [$driver getName]
+    lappend log [format "electrical %s %s -> %s, misses %d -> %d" [$driver getName] $from $to $before $after]
+  }
+  return $changed
+}
+
 proc trim::run {setup_target hold_target rounds} {
   variable swaps
   for {set round 0} {$round < $rounds} {incr round} {
     set setup [worst setup]
     set hold [worst hold]
-    puts [format "trim: round %d, setup %.1f ps, hold %.1f ps, %d swaps" $round $setup $hold $swaps]
-    if {$setup >= $setup_target && $hold >= $hold_target} break
+    set misses [electrical]
+    puts [format "trim: round %d, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses, %d swaps" $round $setup $hold $misses $swaps]
+    if {$setup >= $setup_target && $hold >= $hold_target && !$misses} break
     set changed 0
+    if {$misses} { incr changed [electrical_pass $hold_target] }
     if {$setup < $setup_target} { incr changed [pass setup $setup_target $hold_target] }
     if {$hold < $hold_target} { incr changed [pass hold $hold_target $setup_target] }
     if {!$changed} break
   }
-  puts [format "trim: setup %.1f ps, hold %.1f ps after %d swaps" [worst setup] [worst hold] $swaps]
+  puts [format "trim: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses after %d swaps" [worst setup] [worst hold] [electrical] $swaps]
 }
