@@ -108,6 +108,9 @@ if {$edit eq ""} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
   repair_hold $eco_hold_margin -skip_pin_swap -skip_gate_cloning -verbose
+  # a hold repair's delay cell drives weakly, and one of run 28's left a
+  # net with a scan and a data input at 398 ps of slew after the route
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 } else {
   source $edit
   repair_hold $eco_edit_hold_margin -skip_pin_swap -skip_gate_cloning -max_buffer_percent $eco_edit_buffer_percent -verbose
