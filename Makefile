@@ -218,7 +218,7 @@ utilization: $(CHECK_BUILD)/route/final.odb
 # own checks and sign-off run beside its ECO revision's build, checks and
 # sign-off. A failing check stops neither the others nor the sign-off runs.
 PROJECT_CHECKS := clock-report vt-share scan-shift idle-power utilization
-GRADE_THREADS ?= 6
+GRADE_THREADS ?= 7
 
 # The sign-off runs are targets of their own because make -n runs every
 # recipe line that calls make, and would start them.

@@ -16,3 +16,8 @@ set port_settle_margin 6
 # and hold 4.3 ps after 20 ps lost to it; both repairs aim further ahead
 set eco_slew_margin 20
 set eco_hold_margin 15
+
+# the ECO's hold repair aims at the sign-off floor: the base holds 5.2 ps,
+# and at 10 ps the repair spent its whole cap on base endpoints (run 29),
+# among them a delay cell on the request line that cost 120 ps of setup
+set eco_edit_hold_margin 5
