@@ -454,11 +454,23 @@ gives the 900 MHz netlist, so the grade starts from the same netlist at
 the floorplan. On release 1.0.1's layout the grade misses by 100.8 ps
 into the dependency matrix and 48.9 ps in the pick loop (runs, record
 15), and the 900 MHz flow run at the grade's period reached +10.2 ps of
-setup. The grade's tree must give the port registers their own subtrees
-and a smaller lead, with their latency counted in the timing, because the
-900 MHz tree leaves them up to 55.6 ps from the mean at this period. The ECO revision of
-the grade is the same edit on the grade's final database, so the grade
-keeps whitespace and margin beside the pick loop.
+setup.
+
+The port registers sit below capture gates of their own, so each port's
+registers form one subtree whose latency is counted in the timing like any
+other. The tree places those subtrees 35 ps ahead of the clk mean, as at
+900 MHz, so that input hold needs no buffers on the port bits. At 1.0 GHz
+that left the beat registers up to 55.6 ps ahead of the extracted mean,
+and the lead cannot be set finer at the tree: a capture gate moves along
+its root chain one delay buffer (about 20 ps at SS) at a time, and the
+placement estimate on which the move is chosen was up to 20 ps from the
+extracted arrival (runs, record 16). The routed-block stage therefore
+measures every capture subtree against the extracted mean and puts
+delay buffers ahead of each capture gate whose registers lead it by more
+than 44 ps, as many as bring them within 44 ps. That is the 50 ps bar
+less 6 ps for the stage's new route. The ECO revision of the grade is the
+same edit on the grade's final database, with that tree frozen, so the
+grade keeps whitespace and margin beside the pick loop.
 
 Verification
 ------------

@@ -8,8 +8,8 @@ Runs 10 to 13 give setup at SS and hold at the worse of SS and FF, runs 12
 and 13 with extracted parasitics. Overflow and DRC count are given once
 the design is routed, and the DRC count is the router's own.
 
-Run 25 is timed against the 1.0 GHz grade's constraints, every other run
-against the 900 MHz ones. Rows marked ECO in the RTL column are the ECO revision (the frozen RTL
+Runs 25 to 29 are timed against the 1.0 GHz grade's constraints, every
+other run against the 900 MHz ones. Rows marked ECO in the RTL column are the ECO revision (the frozen RTL
 with ``eco/credit_reserve.patch``), built on the base's final database.
 
 Run 6 was timed at SS only, by the flow's final report. In that report
@@ -97,6 +97,31 @@ run 13.
 25  detailed route, extracted          f80a351  routed    -58.1   -5,773  -5.7      0         0 router  7,790.7 um2
 25  repair and full new route          f80a351  eco       -43.3   -1,438  -9.6      0         0 router  7,857.3 um2
 25  threshold-voltage trim, 129 swaps  f80a351  eco       +10.2   0       +4.3      0         0 router  7,857.3 um2
+26  1.0 GHz, ``port_lead`` 24 ps, from f80a351  cts       +3.7    0       +5.9      -         -         7,567.7 um2
+    run 25's placement, seven
+    threads (record 16)
+26  global route and repair, stopped   f80a351  grt       -76.6   -6,825  +2.4      0         -         7,732.2 um2
+    at the floors
+27  ECO revision on run 25's base,     ECO      eco       -71.5   -557.7  +7.5      0         0 router  7,866.9 um2
+    69 hold buffers, full new route
+27  trim, 96 swaps                     ECO      eco       +10.1   0       +7.5      0         0 router  7,866.9 um2
+28  run 25's route, capture gates      f80a351  eco       -42.6   -1,875  -8.6      0         0 router  7,910.8 um2
+    settled, repair and full new
+    route, four threads
+28  trim, 200 swaps                    f80a351  eco       +10.0   0       +5.8      0         0 router  7,910.8 um2
+29  1.0 GHz from a clean tree, seven   f80a351  cts       +5.1    0       +6.1      -         -         7,591.5 um2
+    threads (record 16)
+29  global route and repair            f80a351  grt       -14.1   -57.1   +5.3      0         -         7,790.7 um2
+29  detailed route, extracted          f80a351  routed    -55.8   -5,220  -4.0      0         0 router  7,790.7 um2
+29  capture gates settled, repair and  f80a351  eco       -37.7   -1,648  -8.8      0         0 router  7,901.4 um2
+    full new route
+29  trim, 141 swaps                    f80a351  eco       +10.0   0       +5.2      0         0 router  7,901.4 um2
+29  ECO revision at a 10 ps hold       ECO      eco       -121.5  -20,167 +8.1      0         0 router  -
+    margin, 141 hold buffers,
+    stopped in the trim
+29  ECO revision at the 5 ps floor,    ECO      eco       -24.7   -25.3   +1.5      0         0 router  7,904.6 um2
+    5 hold buffers, full new route
+29  ECO revision, trim, 68 swaps       ECO      eco       +10.0   0       +5.4      0         0 router  7,904.6 um2
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -140,3 +165,6 @@ Records
   sign-off and release runs of both revisions.
 * ``15-speed-grade-first-look.rst``: release 1.0.1's layout timed at
   1.0 GHz by path class, how the grade is built, and run 25.
+* ``16-speed-grade-closure.rst``: runs 26 to 29, the port-register lead
+  at the tree, the ECO revision on the grade, the capture gates settled
+  on the routed block, and the trim's slew pass.
