@@ -170,6 +170,13 @@ routed-block repair and route     -37.7     -1,647.7  -8.8      2.7%         59.
 trim, 141 swaps                   +10.0     0         +5.2      2.9%         59.1%
 ================================= ========= ========= ========= ============ ============
 
+.. image:: floorplan_1g.png
+
+The picture is run 29's final base with its wires hidden, drawn by the
+final stage and reduced to 640 pixels and 64 colours
+(``runs/floorplan_1g.png``): the macros, pins and outline are the 900 MHz
+block's, and the cells are the grade's own placement.
+
 Placement is run 25's database byte for byte, and the tree and global
 route give run 25's figures to the last digit, so those stages do not
 depend on the thread count. Detailed route does: at seven threads it left
@@ -271,4 +278,7 @@ Not done
   ``v1.1``.
 * The second electrical repair did nothing in run 29 (above); a hold
   delay cell whose net no flavour can mend would still fail ``electrical``
-  after the trim, as in run 28.
+  after the trim, as in run 28. The likely cause is that the repair runs
+  with no parasitics estimated after the hold repair (``EST-0027``);
+  estimating them first is untried, because it needs a new routed-block
+  stage to show it.
