@@ -92,8 +92,9 @@ set eco_hold_margin 10
 set eco_slew_margin 10
 # The extraction has no wires for nets that the repairs made or changed, so
 # the electrical repair after hold sees a delay cell's new net as unloaded.
-# A grade that sets this estimates those nets first; the 900 MHz layout is
-# rebuilt as released.
+# A grade that sets this estimates those nets before and after the hold
+# repair, and holds the hold repair's new delay cells at their size while
+# the electrical repair runs; the 900 MHz layout is rebuilt as released.
 set eco_estimate_repaired 0
 # hold after a functional change: its own margin, because the buffer cap
 # stops the repair (RSZ-0060) where a wider margin reaches many endpoints
