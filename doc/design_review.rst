@@ -527,7 +527,8 @@ The plan's speed grade and its supply-pin paragraph were reviewed once,
 against the requirements, the grade's limits and the released layout's
 figures. The cases below changed the plan and, where they touched them,
 the grade's limits. The last column names the run or check that shows
-each fix, on run 29's layout of the grade (runs, record 16).
+each fix, on run 29's layout of the grade (runs, record 16) and on
+run 32's, release 1.1 (runs, record 18).
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +553,7 @@ each fix, on run 29's layout of the grade (runs, record 16).
        delay buffer (plan, speed grade).
      - sign-off ``clocks`` of ``hn_wdb_1g`` after detailed route; spread
        by capture gate in runs/, record 16 (run 25: 55.6 ps, 72 over;
-       run 29: 47.1 ps, none over)
+       run 29: 47.1 ps, none over; run 32: 46.8 ps, none over)
    * - 44
      - Port budgets relaxed with the period. Scaling them would let 405 ps
        of input delay pass on mesh inputs against the specified 450 ps,
@@ -583,7 +584,7 @@ each fix, on run 29's layout of the grade (runs, record 16).
        signed off against the grade's limits, with whitespace and margin
        kept beside the pick loop.
      - sign-off of ``hn_wdb_1g_eco`` with its frozen table and cell count
-       (run 29; run 27 on run 25's base)
+       (runs 29 and 32; run 27 on run 25's base)
    * - 47
      - Recovery split. 5% OCV on about 450 ps a branch costs about 46 ps;
        a tree shorter by 100 ps gives back about 10 ps, so most of the
@@ -602,8 +603,9 @@ each fix, on run 29's layout of the grade (runs, record 16).
        by ``scripts/level_design.py``; the idle-power run takes the
        level's period for its record and replay, and every flow session
        and project check of the grade reads the grade's period.
-     - the grade's sign-off workload figures (run 29: 64 and 64 GB/s, 2
-       requests a cycle); ``idle-power`` of the grade (run 29: 9.3%)
+     - the grade's sign-off workload figures (runs 29 and 32: 64 and
+       64 GB/s, 2 requests a cycle); ``idle-power`` of the grade (runs 29
+       and 32: 9.3%)
    * - 49
      - Scan chains kept as laid. A new placement and tree need the chains
        stitched again by leaf, or hops across leaves come back as hold
@@ -611,5 +613,6 @@ each fix, on run 29's layout of the grade (runs, record 16).
      - minor
      - The chains' count and pins stay; the clock stage stitches them
        again by leaf, as in the 900 MHz flow.
-     - ``scan-shift`` of the grade (run 29: 16 chains, 707 cycles); hold
-       buffers in runs/ (run 25: 2,757; run 29: 3,065)
+     - ``scan-shift`` of the grade (runs 29 and 32: 16 chains, 707
+       cycles); hold buffers in runs/ (run 25: 2,757; run 29: 3,065;
+       run 32: 3,166)

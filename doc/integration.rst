@@ -132,10 +132,11 @@ The 1.0 GHz grade (``hn_wdb_1g``) takes ``clk`` at 1,000 ps and ``aclk``,
 divided by two outside the block with aligned rising edges, at 2,000 ps.
 Its ports, pins, pin order, supply pins, outline and scan pins are the
 900 MHz block's, and so are the port budgets that the chip must meet, in
-picoseconds. The pin order files of run 22's base and run 29's grade
-differ only in the line that names their database. Inside the block the
-grade's port registers sit up to 47.1 ps ahead of the clk mean at SS
-(run 29), where the 900 MHz block allows 55.6 ps and reaches 50.4. The
+picoseconds. The pin order files of the 900 MHz base and of both
+revisions of the grade, as run 32 wrote them, differ only in the line
+that names their database. Inside the block the grade's port registers
+sit up to 46.8 ps ahead of the clk mean at SS (run 32), where the
+900 MHz block allows 55.6 ps and reaches 50.4. The
 grade's views are written into ``build/hn_wdb_1g/final`` and
 ``build/hn_wdb_1g_eco/final``, named as the 900 MHz views are.
 

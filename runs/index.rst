@@ -8,8 +8,9 @@ Runs 10 to 13 give setup at SS and hold at the worse of SS and FF, runs 12
 and 13 with extracted parasitics. Overflow and DRC count are given once
 the design is routed, and the DRC count is the router's own.
 
-Runs 25 to 29 are timed against the 1.0 GHz grade's constraints, every
-other run against the 900 MHz ones. Rows marked ECO in the RTL column are the ECO revision (the frozen RTL
+Runs 25 to 29 and the grade's rows of runs 30 to 32 are timed against
+the 1.0 GHz grade's constraints, every other run against the 900 MHz
+ones. Rows marked ECO in the RTL column are the ECO revision (the frozen RTL
 with ``eco/credit_reserve.patch``), built on the base's final database.
 
 Run 6 was timed at SS only, by the flow's final report. In that report
@@ -132,6 +133,17 @@ run 13.
 31  grade routed-block stage, delay    f80a351  eco       -78.2   -7,223  -9.4      0         0 router  7,912.3 um2
     cells held (31c)
 31  31c trim, 340 swaps, no miss       f80a351  eco       +10.0   0       +6.2      0         0 router  7,912.3 um2
+32  clean ``make signoff``, 95e8e62,   f80a351  eco       +10.2   0       +8.4      0         0 router  7,731.1 um2
+    900 MHz base, run 22's databases
+    (record 18)
+32  900 MHz ECO revision, run 22's     ECO      eco       +10.1   0       +9.2      0         0 router  7,735.2 um2
+32  grade, run 25's route, delay       f80a351  eco       -78.2   -7,223  -9.4      0         0 router  7,912.3 um2
+    cells held
+32  grade trim, 340 swaps, signed off  f80a351  eco       +10.0   0       +6.2      0         0 router  7,912.3 um2
+32  grade ECO revision, 5 hold         ECO      eco       -36.9   -36.9   +8.5      0         0 router  7,915.4 um2
+    buffers, full new route
+32  grade ECO trim, 33 swaps, signed   ECO      eco       +10.0   0       +8.5      0         0 router  7,915.4 um2
+    off
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -181,3 +193,5 @@ Records
 * ``17-four-level-run.rst``: runs 30 and 31, one ``make signoff`` of all
   four levels, the tree's numbering of scan buffers, and the grade's
   routed-block fixes.
+* ``18-release-1.1.rst``: run 32, one ``make signoff`` that signed off
+  all four levels, and the release runs of release 1.1.

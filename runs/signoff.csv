@@ -30,19 +30,19 @@ hn_wdb_1g,bench_random_dataid_lines_per_cycle,0.786
 hn_wdb_1g,bench_request_rate,2
 hn_wdb_1g,bench_window_from_ns,233
 hn_wdb_1g,bench_window_to_ns,1233
-hn_wdb_1g,cell_area_um2,7901.44
+hn_wdb_1g,cell_area_um2,7912.27
 hn_wdb_1g,core_area_um2,18298.5
 hn_wdb_1g,die_area_um2,19502.2
 hn_wdb_1g,excepted_endpoints,6054
 hn_wdb_1g,exceptions,10
-hn_wdb_1g,hold_slack_ns,0.005196
+hn_wdb_1g,hold_slack_ns,0.006178
 hn_wdb_1g,max_delays_ns,6.5
 hn_wdb_1g,period_ns,1
-hn_wdb_1g,power_mw,107.435
-hn_wdb_1g,setup_slack_ns,0.010038
+hn_wdb_1g,power_mw,107.471
+hn_wdb_1g,setup_slack_ns,0.010005
 hn_wdb_1g,synth_cells,42466
 hn_wdb_1g,timed_endpoints,38668
-hn_wdb_1g,wire_length_um,591909
+hn_wdb_1g,wire_length_um,592869
 hn_wdb_1g_eco,bench_chain_gap,1
 hn_wdb_1g_eco,bench_dbid_latency,2
 hn_wdb_1g_eco,bench_egress_gbps,64
@@ -52,20 +52,20 @@ hn_wdb_1g_eco,bench_random_dataid_lines_per_cycle,0.786
 hn_wdb_1g_eco,bench_request_rate,2
 hn_wdb_1g_eco,bench_window_from_ns,233
 hn_wdb_1g_eco,bench_window_to_ns,1233
-hn_wdb_1g_eco,cell_area_um2,7904.56
+hn_wdb_1g_eco,cell_area_um2,7915.39
 hn_wdb_1g_eco,core_area_um2,18298.5
 hn_wdb_1g_eco,die_area_um2,19502.2
 hn_wdb_1g_eco,eco_cells_changed,29
 hn_wdb_1g_eco,excepted_endpoints,6060
 hn_wdb_1g_eco,exceptions,10
-hn_wdb_1g_eco,hold_slack_ns,0.005366
+hn_wdb_1g_eco,hold_slack_ns,0.008504
 hn_wdb_1g_eco,max_delays_ns,6.5
 hn_wdb_1g_eco,period_ns,1
-hn_wdb_1g_eco,power_mw,107.447
-hn_wdb_1g_eco,setup_slack_ns,0.01002
+hn_wdb_1g_eco,power_mw,107.472
+hn_wdb_1g_eco,setup_slack_ns,0.010016
 hn_wdb_1g_eco,synth_cells,42171
 hn_wdb_1g_eco,timed_endpoints,38680
-hn_wdb_1g_eco,wire_length_um,592301
+hn_wdb_1g_eco,wire_length_um,592926
 hn_wdb_eco,bench_chain_gap,1
 hn_wdb_eco,bench_dbid_latency,2
 hn_wdb_eco,bench_egress_gbps,57.6
