@@ -18,7 +18,7 @@ The 900 MHz chain wrote run 22's and run 30's databases at every stage
 detailed route and then the course of run 31c:
 
 =============================== ============ ============ ==============
-Database                        900 MHz      1.0 GHz      1.0 GHz, as
+Database                        900 MHz      1.0 GHz      1.0 GHz as in
 =============================== ============ ============ ==============
 floorplan                       ``eb3efd60`` ``eb3efd60`` runs 29 and 30
 detailed placement              ``9a428fee`` ``1d4ee8f3`` runs 29 and 30
@@ -117,8 +117,9 @@ free                                           101    -14.2   -11.9   -6.6
 The remaining 166 port registers sit on 14 small gates between -29.0 and
 +38.6 ps.
 
-Setup by path class at SS on the grade's final base, from ``make
-path-classes GRADE=1g`` run by hand in the same way (none failing)::
+Setup by path class at SS on the grade's final base, from
+``flow/hn_wdb/path_classes.tcl`` (the script of ``make path-classes``),
+run by hand in the same way (none failing)::
 
     class                               failing  < 50 ps  worst ps
     request line into matrix and CAM          0     1244      10.0
