@@ -15,7 +15,7 @@ YOSYS := yosys -q -l
 OPENROAD := openroad -exit -no_init -threads $(THREADS) -log
 CHECK := python3 scripts/check_floorplan.py
 
-LIB := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl
+LIB := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/mirror.tcl
 GRADE_SETUP := $(if $(GRADE),flow/$(DESIGN)/grade_$(GRADE).tcl)
 SETUP := flow/$(DESIGN)/setup.tcl $(GRADE_SETUP)
 # a grade's design.json gives its clocks to sign-off and the idle-power run
@@ -24,8 +24,9 @@ SDC := constraints/func.sdc
 
 SYNTH_IN := $(RTL) $(SETUP) flow/lib/kit.tcl flow/$(DESIGN)/synth.tcl flow/$(DESIGN)/abc.script
 FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(SETUP) $(LIB) $(SDC) \
-	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/pdn.tcl
-GLOBAL_IN := $(BUILD)/floorplan/floorplan.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/global_place.tcl
+	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/spares.tcl
+GLOBAL_IN := $(BUILD)/floorplan/floorplan.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/global_place.tcl \
+	flow/$(DESIGN)/spares.tcl
 PLACE_IN := $(BUILD)/place/global.odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/place.tcl
 CTS_IN := $(BUILD)/place/$(DESIGN).odb $(SETUP) $(LIB) flow/lib/clocks.tcl $(SDC) flow/$(DESIGN)/clock.tcl
 GRT_IN := $(BUILD)/cts/$(DESIGN).odb $(SETUP) $(LIB) flow/lib/clocks.tcl $(SDC) flow/$(DESIGN)/global_route.tcl
@@ -42,7 +43,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_64x64.lef
 
-.PHONY: pick-loop path-classes level-signoff grade-early eco-rtl eco-source eco-synth eco-layout eco-cells eco-signoff eco-signoff-run eco-front-end eco-trace-compare all synth floorplan global place cts global-route route eco final views gds signoff signoff-run clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
+.PHONY: metal-layout metal-cells metal-signoff metal-signoff-run base-digest pick-loop path-classes level-signoff grade-early eco-rtl eco-source eco-synth eco-layout eco-cells eco-signoff eco-signoff-run eco-front-end eco-trace-compare all synth floorplan global place cts global-route route eco final views gds signoff signoff-run clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -218,6 +219,8 @@ utilization: $(CHECK_BUILD)/route/final.odb
 # own checks and sign-off run beside its ECO revision's build, checks and
 # sign-off. A failing check stops neither the others nor the sign-off runs.
 PROJECT_CHECKS := clock-report vt-share scan-shift idle-power utilization
+# reports with no limit of their own, written for the run's record
+REPORTS := pick-loop path-classes
 GRADE_THREADS ?= 7
 
 # The sign-off runs are targets of their own because make -n runs every
@@ -231,12 +234,14 @@ signoff:
 	exit $$status
 
 # one level: its base, then the base's checks and sign-off beside its ECO
-# revision
+# revision, and then its metal-only revision where the base has spare cells
+METAL_SIGNOFF := $(if $(GRADE),,metal-signoff)
 level-signoff: final
 	status=0; \
-	( base=0; for check in $(PROJECT_CHECKS) signoff-run; do $(MAKE) --no-print-directory $$check || base=1; done; exit $$base ) & \
+	( base=0; for check in $(PROJECT_CHECKS) $(REPORTS) signoff-run; do $(MAKE) --no-print-directory $$check || base=1; done; exit $$base ) & \
 	checks=$$!; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	for target in $(METAL_SIGNOFF); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	wait $$checks || status=1; \
 	exit $$status
 
@@ -272,7 +277,7 @@ ci-flow: $(BUILD)/place/global.odb
 	$(OPENROAD) $(BUILD)/place/checks.log flow/$(DESIGN)/checks.tcl
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	$(CHECK) $<
+	$(CHECK) $< $(SETUP)
 
 early: $(BUILD)/place/$(DESIGN).odb $(LEVEL_DESIGN)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early
@@ -383,7 +388,7 @@ eco-cells: $(ECO_BUILD)/route/final.odb
 # the project's own checks on the ECO's layout, then its sign-off
 eco-signoff: eco-layout eco-synth
 	status=0; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(PROJECT_CHECKS) $(REPORTS); do \
 		$(MAKE) --no-print-directory $$check CHECK_BUILD=$(ECO_BUILD) CHECK_OUT=$(ECO_BUILD)/scripts || status=1; \
 	done; \
 	for check in eco-cells eco-signoff-run; do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -391,6 +396,60 @@ eco-signoff: eco-layout eco-synth
 
 eco-signoff-run:
 	flock $(RECORD_LOCK) signoff run signoff/$(LEVEL)_eco.toml -j $(THREADS) --record --out $(ECO_BUILD)/signoff/full
+
+# metal-only revision: the same change on the spare cells of the base's
+# final database, which must be the taped-out base whose base layers
+# eco/hn_wdb.base.digest records; the all-layer revision's patched RTL and
+# synthesis serve its sign-off
+METAL_BUILD := build/$(LEVEL)_metal_eco
+METAL_DIGEST := eco/$(LEVEL).base.digest
+METAL_STAGE_IN := $(ECO_BASE) $(METAL_DIGEST) scripts/base_digest.py eco/credit_reserve_spare_cone.v \
+	$(SETUP) $(LIB) $(SDC) flow/lib/clocks.tcl flow/$(DESIGN)/eco_function.tcl flow/$(DESIGN)/metal_eco.tcl
+METAL_FINAL_IN := $(METAL_BUILD)/eco/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/final.tcl \
+	flow/$(DESIGN)/views.tcl
+
+$(METAL_BUILD)/eco/inputs.sha: STAMP_IN = $(METAL_STAGE_IN)
+$(METAL_BUILD)/eco/inputs.sha: FORCE | $(ECO_BASE)
+	$(stamp)
+
+$(METAL_BUILD)/final/inputs.sha: STAMP_IN = $(METAL_FINAL_IN)
+$(METAL_BUILD)/final/inputs.sha: FORCE | $(METAL_BUILD)/eco/$(DESIGN).odb
+	$(stamp)
+
+$(METAL_BUILD)/eco/$(DESIGN).odb: $(METAL_BUILD)/eco/inputs.sha
+	python3 scripts/base_digest.py $(ECO_BASE) --check $(METAL_DIGEST) > $(METAL_BUILD)/eco/digest.log 2>&1 || \
+		{ cat $(METAL_BUILD)/eco/digest.log; exit 1; }
+	cat $(METAL_BUILD)/eco/digest.log
+	BUILD=$(METAL_BUILD) ECO_INPUT=$(ECO_BASE) ECO_CONE=eco/credit_reserve_spare_cone.v \
+		$(OPENROAD) $(METAL_BUILD)/eco/openroad.log flow/$(DESIGN)/metal_eco.tcl
+
+$(METAL_BUILD)/route/final.odb: $(METAL_BUILD)/final/inputs.sha
+	mkdir -p $(@D)
+	BUILD=$(METAL_BUILD) $(OPENROAD) $(METAL_BUILD)/final/openroad.log flow/$(DESIGN)/final.tcl
+
+$(eval $(call handoff,$(METAL_BUILD)))
+
+metal-layout: $(METAL_BUILD)/route/final.gds $(call views_of,$(METAL_BUILD))
+
+# spares used, nets and layers changed, and no cell added, moved or resized
+metal-cells: $(METAL_BUILD)/route/final.odb
+	openroad -python -exit -no_splash scripts/metal_changes.py $(ECO_BASE) $<
+
+metal-signoff: metal-layout eco-synth
+	status=0; \
+	for check in $(PROJECT_CHECKS) $(REPORTS); do \
+		$(MAKE) --no-print-directory $$check CHECK_BUILD=$(METAL_BUILD) CHECK_OUT=$(METAL_BUILD)/scripts || status=1; \
+	done; \
+	for check in metal-cells metal-signoff-run; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+metal-signoff-run:
+	flock $(RECORD_LOCK) signoff run signoff/$(LEVEL)_metal_eco.toml -j $(THREADS) --record --out $(METAL_BUILD)/signoff/full
+
+# the digest of a base whose metal-only revision is to be signed off; run
+# once on the release's base, and committed
+base-digest: $(ECO_BASE)
+	python3 scripts/base_digest.py $< --write $(METAL_DIGEST) --run "$(DIGEST_RUN)"
 
 # bench, coverage and mutants on the ECO revision
 eco-front-end: eco-source

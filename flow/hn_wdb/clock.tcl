@@ -349,7 +349,7 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   lassign [clock_table $corner $port_skew_limit $aclk_offset_limit] lines failures
   set handle [open $out/clocks.routed.$corner.txt w]
-  puts $handle [join [concat [list "corner $corner, global-routed clock wires"] $lines [lmap failure $failures { string cat "FAIL " $failure }]] \n]
+  puts $handle [join [concat [list "corner $corner, global-routed clock wires"] $lines [lmap failure $failures { string cat "ESTIMATE " $failure }]] \n]
   close $handle
 }
 estimate_parasitics -placement
@@ -387,16 +387,18 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_hold $hold_margin -verbose
 detailed_placement
-optimize_mirroring
+if {$mirror_apart} { mirror_apart $out } else { optimize_mirroring }
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
 write_db $out/$design.odb
 report_stage $out cts
+# a bar missed here is read on placement estimates and stops nothing; the
+# clock report on the routed and extracted block decides
 foreach corner {slow fast} {
   lassign [clock_table $corner $port_skew_limit $aclk_offset_limit] lines failures
-  set text [join [concat [list "corner $corner"] $lines [lmap failure $failures { string cat "FAIL " $failure }]] \n]
+  set text [join [concat [list "corner $corner"] $lines [lmap failure $failures { string cat "ESTIMATE " $failure }]] \n]
   puts $text
   set handle [open $out/clocks.$corner.txt w]
   puts $handle $text

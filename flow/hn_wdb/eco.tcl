@@ -6,13 +6,12 @@ source flow/hn_wdb/trim.tcl
 
 # this stage's own settings: the leaf slew repair (ps at the slow corner
 # on the routed extraction, against sign-off's 60 ps at TT, which run 18
-# put 3 to 4 ps below the slow corner's figure; um), and the targets of the
-# threshold-voltage trim after the route (ps, rounds), which are the
-# sign-off margins that closure asks for
+# put 3 to 4 ps below the slow corner's figure; um), and the setup target
+# of the threshold-voltage trim after the route (ps, rounds); its hold
+# target is a level's setting
 set leaf_slew_limit 56
 set leaf_far_distance 15
 set trim_setup_target 10
-set trim_hold_target 5
 set trim_rounds 10
 
 set out $build/eco
@@ -94,7 +93,7 @@ global_route -start_incremental
 # clock pins with a slow edge, on the base only
 if {$edit eq ""} { repair_leaf_slew $leaf_slew_limit $leaf_far_distance }
 
-# A grade that sets port_settle_margin holds each capture gate's registers
+# A level that sets port_settle_margin holds each capture gate's registers
 # within the port limit less that margin of the extracted mean, with delay
 # buffers of about delay_step ps each in front of the gate's clock pin. The
 # tree's estimates placed them up to 20 ps further ahead than extraction
@@ -141,6 +140,13 @@ if {$edit eq ""} {
   if {$eco_estimate_repaired} {
     unset_dont_touch $delay_cells
     puts "eco: [llength $delay_cells] delay cells held, [estimate_changed $nets_before] nets estimated, [electrical_misses] slew or capacitance misses"
+  }
+  # a buffer of the electrical repair can split a register's output from a
+  # slow scan wire and speed up its other paths (run 33: 54 ps off the hold
+  # of two macro data inputs), so hold is repaired once more after it
+  if {$eco_hold_after_electrical} {
+    repair_hold $eco_hold_margin -skip_pin_swap -skip_gate_cloning -verbose
+    puts "eco: [estimate_changed $nets_before] nets estimated after the second hold repair, [electrical_misses] slew or capacitance misses"
   }
 } else {
   source $edit

@@ -108,6 +108,150 @@ proc eco_edit::prune {net} {
   return $removed
 }
 
+# first places: beside the existing cells on the cone's own nets, then
+# the new cells among each other; clock, scan enable and wide nets aside.
+# A cone input counts only at its driver, because a driver-side net also
+# reaches the layout's buffers, and those can stand far off.
+proc eco_edit::place_added {added inputs} {
+  set block [ord::get_db_block]
+  set fixed [dict create]
+  set place [dict create]
+  foreach inst $added {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[llength [$net getITerms]] > 24} continue
+      set input [expr {[$net getName] in $inputs}]
+      foreach other [$net getITerms] {
+        if {[$other getInst] in $added} continue
+        if {$input && ![$other isOutputSignal]} continue
+        lappend points [location_of [$other getInst]]
+      }
+    }
+    dict set fixed [$inst getName] $points
+  }
+  set core [$block getCoreArea]
+  foreach inst $added {
+    set points [dict get $fixed [$inst getName]]
+    if {![llength $points]} { set points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]] }
+    dict set place [$inst getName] [centroid $points]
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $added {
+      set points [dict get $fixed [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer ne $inst && $peer in $added} { lappend points [dict get $place [$peer getName]] }
+        }
+      }
+      if {[llength $points]} { dict set place [$inst getName] [centroid $points] }
+    }
+  }
+  foreach inst $added {
+    lassign [dict get $place [$inst getName]] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# places of the cone's cells from the base cells on their nets, relaxed
+# among each other, then each cell bound to the nearest free spare of its
+# master, nearest pairs first
+proc eco_edit::bind_spares {cells inputs takeovers} {
+  set block [ord::get_db_block]
+  set outputs [dict create]
+  dict for {name old} $takeovers { dict set outputs $name $old }
+  set fixed [dict create]
+  set members [dict create]
+  foreach cell $cells {
+    lassign $cell master name connections
+    set points {}
+    foreach {pin net} $connections {
+      if {$net eq ""} continue
+      dict lappend members $net $name
+      if {$net in $inputs} {
+        set driver [driver_of [$block findNet $net]]
+        if {$driver ne "NULL"} { lappend points [location_of [$driver getInst]] }
+      } elseif {[dict exists $outputs $net]} {
+        foreach iterm [[$block findNet [dict get $outputs $net]] getITerms] {
+          if {[$iterm isInputSignal]} { lappend points [location_of [$iterm getInst]] }
+        }
+      }
+    }
+    dict set fixed $name $points
+  }
+  set core [$block getCoreArea]
+  set place [dict create]
+  foreach cell $cells {
+    set name [lindex $cell 1]
+    set points [dict get $fixed $name]
+    if {![llength $points]} { set points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]] }
+    dict set place $name [centroid $points]
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach cell $cells {
+      lassign $cell master name connections
+      set points [dict get $fixed $name]
+      foreach {pin net} $connections {
+        if {$net eq "" || $net in $inputs || [dict exists $outputs $net]} continue
+        foreach peer [dict get $members $net] {
+          if {$peer ne $name} { lappend points [dict get $place $peer] }
+        }
+      }
+      if {[llength $points]} { dict set place $name [centroid $points] }
+    }
+  }
+
+  # free spares by master
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst] || [string match *tielo* [$inst getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+    }
+    if {!$used} { dict lappend free [[$inst getMaster] getName] $inst }
+  }
+  set pairs {}
+  foreach cell $cells {
+    lassign $cell master name
+    if {![dict exists $free $master]} { error "no free spare $master for $name" }
+    foreach inst [dict get $free $master] {
+      lappend pairs [list [distance [dict get $place $name] [location_of $inst]] $name [$inst getName]]
+    }
+  }
+  set bound [dict create]
+  set taken [dict create]
+  foreach pair [lsort -integer -index 0 [lsort -index 2 [lsort -index 1 $pairs]]] {
+    lassign $pair distance name spare
+    if {[dict exists $bound $name] || [dict exists $taken $spare]} continue
+    dict set bound $name $spare
+    dict set taken $spare 1
+    puts [format "eco: %s on %s, %.1f um from its place" $name $spare [ord::dbu_to_microns $distance]]
+  }
+  foreach cell $cells {
+    if {![dict exists $bound [lindex $cell 1]]} { error "no free spare [lindex $cell 0] is left for [lindex $cell 1]" }
+  }
+  return $bound
+}
+
+# a spare's inputs come off its tie, so that the cone can connect them
+proc eco_edit::free_spare {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $net setDoNotTouch 0
+    $iterm disconnect
+  }
+}
+
 proc eco_edit::net_state {} {
   set state [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -241,6 +385,9 @@ proc eco_edit::apply {cone_file} {
     }
   }
 
+  # a metal-only change binds each cone cell to a free spare instead
+  if {$::eco_spares} { set bound [bind_spares $cells $inputs $takeovers] }
+
   set nets [dict create]
   foreach name $inputs { dict set nets $name [$block findNet $name] }
   set added {}
@@ -249,8 +396,13 @@ proc eco_edit::apply {cone_file} {
     lassign $cell master_name name connections
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "no master $master_name" }
-    if {[$block findInst $name] ne "NULL"} { error "instance $name already exists" }
-    set inst [odb::dbInst_create $block $master $name]
+    if {$::eco_spares} {
+      set inst [$block findInst [dict get $bound $name]]
+      free_spare $inst
+    } else {
+      if {[$block findInst $name] ne "NULL"} { error "instance $name already exists" }
+      set inst [odb::dbInst_create $block $master $name]
+    }
     foreach {pin net_name} $connections {
       if {$net_name eq ""} continue
       if {![dict exists $nets $net_name]} {
@@ -270,61 +422,22 @@ proc eco_edit::apply {cone_file} {
     $iterm disconnect
     $iterm connect [dict get $nets $name]
   }
+  # a metal-only change leaves the old cells in place, and an old net left
+  # with its driver alone goes, since the router wants every pin on a guide
   set removed 0
   dict for {name old} $takeovers {
     set net [$block findNet $old]
-    if {$net ne "NULL"} { incr removed [prune $net] }
+    if {$net eq "NULL"} continue
+    if {!$::eco_spares} {
+      incr removed [prune $net]
+    } elseif {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      puts "eco: net $old left with its driver alone, removed"
+      odb::dbNet_destroy $net
+    }
   }
-  puts "eco: [llength $added] cells added, $removed unloaded cells removed"
+  puts "eco: [llength $added] cells [expr {$::eco_spares ? "bound to spares" : "added"}], $removed unloaded cells removed"
 
-  # first places: beside the existing cells on the cone's own nets, then
-  # the new cells among each other; clock, scan enable and wide nets aside.
-  # A cone input counts only at its driver, because a driver-side net also
-  # reaches the layout's buffers, and those can stand far off.
-  set fixed [dict create]
-  set place [dict create]
-  foreach inst $added {
-    set points {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-      if {[llength [$net getITerms]] > 24} continue
-      set input [expr {[$net getName] in $inputs}]
-      foreach other [$net getITerms] {
-        if {[$other getInst] in $added} continue
-        if {$input && ![$other isOutputSignal]} continue
-        lappend points [location_of [$other getInst]]
-      }
-    }
-    dict set fixed [$inst getName] $points
-  }
-  set core [$block getCoreArea]
-  foreach inst $added {
-    set points [dict get $fixed [$inst getName]]
-    if {![llength $points]} { set points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]] }
-    dict set place [$inst getName] [centroid $points]
-  }
-  for {set pass 0} {$pass < 8} {incr pass} {
-    foreach inst $added {
-      set points [dict get $fixed [$inst getName]]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        foreach other [$net getITerms] {
-          set peer [$other getInst]
-          if {$peer ne $inst && $peer in $added} { lappend points [dict get $place [$peer getName]] }
-        }
-      }
-      if {[llength $points]} { dict set place [$inst getName] [centroid $points] }
-    }
-  }
-  foreach inst $added {
-    lassign [dict get $place [$inst getName]] x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-  }
+  if {!$::eco_spares} { place_added $added $inputs }
 
   # clock and scan enable of the nearest ungated neighbour
   set candidates {}
@@ -357,10 +470,12 @@ proc eco_edit::apply {cone_file} {
   set total [tcl::mathop::+ {*}$lengths]
   set scan_count 0
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst] && $inst ni $flops} { incr scan_count }
+    if {[is_scan_flop $inst] && ![is_spare $inst] && $inst ni $flops} { incr scan_count }
   }
   if {$total != $scan_count} { error "the chains hold $total of $scan_count scan flops" }
   set lengths_before $lengths
+  # spare flops join three different chains, none of which may pass its limit
+  set joined {}
   foreach flop $flops {
     set here [location_of $flop]
     set root [clock_root $flop]
@@ -368,6 +483,7 @@ proc eco_edit::apply {cone_file} {
     set best_distance -1
     dict for {name index} $chain_of {
       if {[lindex $lengths $index] >= $::chain_max} continue
+      if {$::eco_spares && $index in $joined} continue
       set inst [$block findInst $name]
       if {[clock_root $inst] ne $root} continue
       set d [distance $here [location_of $inst]]
@@ -384,6 +500,7 @@ proc eco_edit::apply {cone_file} {
     $link disconnect
     $link connect [[$flop findITerm QN] getNet]
     dict set chain_of [$flop getName] $index
+    lappend joined $index
     lset lengths $index [expr {[lindex $lengths $index] + 1}]
     puts "eco: [$flop getName] in chain $index ahead of [$best getName], [lindex $lengths $index] flops"
   }
@@ -412,4 +529,5 @@ proc eco_edit::apply {cone_file} {
   puts "eco: [llength $::eco_nets] nets new or changed"
 }
 
+if {![info exists ::eco_spares]} { set ::eco_spares 0 }
 eco_edit::apply [expr {[info exists ::env(ECO_CONE)] ? $::env(ECO_CONE) : "eco/credit_reserve_cone.v"}]

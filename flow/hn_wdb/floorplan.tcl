@@ -137,6 +137,14 @@ source flow/hn_wdb/pdn.tcl
 # tie cells, one for each load, placed with the loads
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# spare groups on the grid, after the ties so that each keeps its own
+if {$spare_pitch > 0} {
+  source flow/hn_wdb/spares.tcl
+  set placed [spares::place_grid]
+  spares::report $out/spares.txt w $placed
+  puts "spares: [llength $placed] groups on the grid"
+}
 global_connect
 
 write_db $out/floorplan.odb

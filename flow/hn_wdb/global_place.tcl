@@ -28,6 +28,19 @@ foreach port {scan_en test_mode} {
   [$buffer findITerm Y] connect $loads
 }
 
+# spare groups beside the registers that a late change is most likely to
+# touch, found where a trial placement puts them
+if {$spare_pitch > 0} {
+  global_placement -timing_driven -routability_driven -density $place_density
+  source flow/hn_wdb/spares.tcl
+  set placed {}
+  foreach {name count patterns} $spare_beside {
+    lappend placed {*}[spares::place_beside $name $count $patterns]
+  }
+  spares::report $out/spares.txt w $placed
+  puts "spares: [llength $placed] groups beside their registers"
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains by placement

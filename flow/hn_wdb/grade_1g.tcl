@@ -3,6 +3,10 @@
 # synthesis and constraints
 set clock_period 1000
 
+# no spare cells in the grade, and its placement as released
+set spare_pitch 0
+set mirror_apart 0
+
 # port registers against the mean arrival: 5% of the period at sign-off
 set port_skew_limit 50
 
@@ -11,6 +15,12 @@ set port_skew_limit 50
 # brings each capture gate's registers within 44, and the new route moves
 # them by a few ps
 set port_settle_margin 6
+
+# the routed block's hold floor and the trim's hold target, as released,
+# with one hold repair on the routed block
+set eco_hold_floor 5
+set trim_hold_target 5
+set eco_hold_after_electrical 0
 
 # run 25 left 5 slew misses of up to 5% after the routed block's new route,
 # and hold 4.3 ps after 20 ps lost to it; both repairs aim further ahead

@@ -22,7 +22,7 @@ report_design_area
 
 # legalize
 detailed_placement
-optimize_mirroring
+if {$mirror_apart} { mirror_apart $out } else { optimize_mirroring }
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -31,6 +31,17 @@ set west_strip 14.0
 set macro_gap 2.0
 set control_width_min 60.0
 
+# spare groups, L flavour as the ECO's cells, with a TIELOx1 for each group;
+# a grade without spare cells sets the pitch to 0
+set spare_pitch 25.0
+set spare_flavour L
+set spare_mix {SDFHx1 2 INVx2 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 AOI21x1 1 OAI21x1 1 AND2x2 1 OR2x2 1}
+set spare_beside {
+  csr 2 {u_csr.*}
+  credits 1 {req_credits* dat0_credits* dat1_credits* credit_term*}
+  picker 1 {u_picker.*}
+}
+
 # pins
 set pin_layer_ns M5
 set pin_layer_w M4
@@ -66,8 +77,10 @@ set port_skew_limit 55
 set capture_gates {*u_capture_gate.u_icg}
 set port_lead 35
 # delay on the routed block for capture gates whose registers lead by more
-# than the port limit less this margin; none unless a grade sets it
-set port_settle_margin ""
+# than the port limit less this margin (ps), which is left for the block's
+# new route; run 33's tree left beat registers 60.5 ps ahead of the
+# extracted mean against 55
+set port_settle_margin 6
 set macro_lead 40
 set subtree_tolerance 12
 set aclk_offset_limit 30
@@ -86,16 +99,20 @@ set hold_margin 8
 # and repairs to the margins, which leave room for its own new wires;
 # slew and capacitance margins in percent
 set eco_setup_floor 10
-set eco_hold_floor 5
+set eco_hold_floor 8
+# the trim's hold target after the route; the base keeps 8 ps of hold at
+# sign-off for the metal-only revision's new route
+set trim_hold_target 8
 set eco_setup_margin 15
 set eco_hold_margin 10
 set eco_slew_margin 10
 # The extraction has no wires for nets that the repairs made or changed, so
-# the electrical repair after hold sees a delay cell's new net as unloaded.
-# A grade that sets this estimates those nets before and after the hold
-# repair, and holds the hold repair's new delay cells at their size while
-# the electrical repair runs; the 900 MHz layout is rebuilt as released.
-set eco_estimate_repaired 0
+# the hold repair misses the paths that the repairs before it sped up, and
+# the electrical repair after it sees a delay cell's new net as unloaded.
+# Those nets are estimated before and after the hold repair, and the hold
+# repair's new delay cells keep their size while the electrical repair runs.
+set eco_estimate_repaired 1
+set eco_hold_after_electrical 1
 # hold after a functional change: its own margin, because the buffer cap
 # stops the repair (RSZ-0060) where a wider margin reaches many endpoints
 set eco_edit_hold_margin 10
@@ -118,6 +135,9 @@ set scan_flop SDFH
 
 # placement
 set place_density 0.55
+# mirroring in a session of its own, here and in the clock stage; the grade
+# keeps it in the stage's session, as released
+set mirror_apart 1
 set place_dont_use {*_ASAP7_75t_SL}
 
 # speed grade: its own settings over the ones above

@@ -70,7 +70,7 @@ proc register_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [is_clock_gate $inst]} continue
+    if {[$master isBlock] || [is_clock_gate $inst] || [is_spare $inst]} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     dict lappend pins [net_branch [$iterm getNet]] [sta::find_pin [$iterm getName]]

@@ -263,7 +263,7 @@ proc scan_units {clocks async_ports} {
   dict for {first second} $pairs { lappend seconds [$second getName] }
   set units {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_scan_flop $inst]} continue
+    if {![is_scan_flop $inst] || [is_spare $inst]} continue
     if {[$inst getName] in $seconds} continue
     set root [clock_root $inst]
     if {$root ni [list $core $registers]} { error "[$inst getName]: clock root '$root' is neither $core nor $registers" }

@@ -193,6 +193,36 @@ proc report_stage {folder name} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $folder/$name.hold.txt
 }
 
+# optimize_mirroring in a session of its own on the legalized database, its
+# flips then applied here: in the stage's own session it gives a cell
+# another orientation now and then on the same input (runs, record 14)
+proc mirror_apart {folder} {
+  write_db $folder/legal.odb
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+  exec env MIRROR_INPUT=$folder/legal.odb MIRROR_OUTPUT=$folder/mirror.txt \
+    openroad -exit -no_init -no_splash -threads $threads -log $folder/mirror.log flow/lib/mirror.tcl
+  set block [ord::get_db_block]
+  set handle [open $folder/mirror.txt]
+  set count 0
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "mirror: no instance $name" }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr count
+  }
+  close $handle
+  puts "mirror: $count cells flipped in a session of their own"
+}
+
+# spare cells have their inputs tied and their outputs open until a
+# metal-only change uses them, and they keep their names when it does
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc macro_insts {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
