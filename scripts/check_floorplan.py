@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Usage: scripts/check_floorplan.py DATABASE [SETUP]
+"""Usage: scripts/check_floorplan.py DATABASE [SETUP ...]
 
 Checks a placed database against the floorplan and scan settings in SETUP
-(default flow/hn_wdb/setup.tcl) and exits 1 on any failure.
+(default flow/hn_wdb/setup.tcl) and exits 1 on any failure. A grade's file
+given after the setup file overrides its settings, as in the flow:
+
+    scripts/check_floorplan.py DATABASE flow/hn_wdb/setup.tcl flow/hn_wdb/grade_1g.tcl
 """
 
+import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -23,21 +28,54 @@ except ImportError:
 DBU = 1000.0
 
 
-def read_setup(path):
+def tcl_list(text):
+    items = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            depth = 0
+            start = index + 1
+            while True:
+                if index == len(text):
+                    raise ValueError(f"unbalanced braces in {text!r}")
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                if depth == 0:
+                    break
+                index += 1
+            items.append(text[start:index])
+            index += 1
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            items.append(text[start:index])
+    return items
+
+
+def read_setup(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
+    for path in paths:
+        with open(path) as handle:
+            lines = iter(handle.read().splitlines())
+        for line in lines:
             match = re.match(r"^set (\w+) (.+)$", line.strip())
             if not match or match.group(2).startswith("["):
                 continue
-            value = match.group(2)
-            if value.startswith("{"):
-                settings[match.group(1)] = value.strip("{}").split()
+            name, value = match.groups()
+            while value.count("{") > value.count("}"):
+                following = next(lines, None)
+                if following is None:
+                    raise ValueError(f"{path}: no closing brace for {name}")
+                value += " " + following.strip()
+            if value.startswith("{") and value.endswith("}"):
+                settings[name] = tcl_list(value[1:-1])
                 continue
             try:
-                settings[match.group(1)] = float(value)
+                settings[name] = float(value)
             except ValueError:
-                settings[match.group(1)] = value
+                settings[name] = value
     return settings
 
 
@@ -310,23 +348,16 @@ def clock_root(inst):
     return None
 
 
-def check_scan(block, settings, report):
-    chains = int(settings["chains"])
-    limit = int(settings["chain_max"])
-    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
-    async_ports = settings.get("async_inputs", [])
-    first_stages = set()
-    for port in async_ports:
-        bterm = block.findBTerm(port)
-        if bterm and bterm.getNet():
-            first_stages.update(inst.getName() for inst in fanout_through_buffers(bterm.getNet(), "D"))
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
 
-    lengths = []
-    domains = []
-    bad_ends = []
-    seen = set()
+
+def scan_chains(block, count):
+    """The flops of each chain from its scan_in port, and the faults found on the way."""
+    chains = {}
     broken = []
-    for index in range(chains):
+    seen = set()
+    for index in range(count):
         start = block.findBTerm(f"scan_in[{index}]")
         end = block.findBTerm(f"scan_out[{index}]")
         if start is None or end is None or start.getNet() is None:
@@ -334,7 +365,6 @@ def check_scan(block, settings, report):
             continue
         chain = []
         net = start.getNet()
-        clocks = set()
         while True:
             loads = fanout_through_buffers(net, "SI")
             if len(loads) != 1:
@@ -345,29 +375,267 @@ def check_scan(block, settings, report):
                 break
             seen.add(inst.getName())
             chain.append(inst)
-            clocks.add(clock_root(inst))
             net = inst.findITerm("QN").getNet()
         reached = set()
         fanout_through_buffers(net, "SI", reached)
         ends_on_port = end.getNet() is not None and end.getNet().getName() in reached
         if not chain or not ends_on_port:
             broken.append(f"chain {index} does not reach scan_out[{index}] ({len(chain)} flops)")
-        if chain and chain[-1].getName() in first_stages:
-            bad_ends.append(f"chain {index}")
-        lengths.append(len(chain))
-        domains.append(clocks)
+        chains[index] = chain
+    return chains, broken
+
+
+def check_scan(block, settings, report):
+    count = int(settings["chains"])
+    limit = int(settings["chain_max"])
+    # spare flops have their scan pins tied and are never chained
+    flops = {inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("SDF") and not is_spare(inst)}
+    async_ports = settings.get("async_inputs", [])
+    first_stages = set()
+    for port in async_ports:
+        bterm = block.findBTerm(port)
+        if bterm and bterm.getNet():
+            first_stages.update(inst.getName() for inst in fanout_through_buffers(bterm.getNet(), "D"))
+
+    chains, broken = scan_chains(block, count)
+    seen = {inst.getName() for chain in chains.values() for inst in chain}
+    lengths = [len(chain) for chain in chains.values()]
+    domains = {index: {clock_root(inst) for inst in chain} for index, chain in chains.items()}
+    bad_ends = [f"chain {index}" for index, chain in chains.items() if chain and chain[-1].getName() in first_stages]
 
     unchained = len(flops - seen)
-    report.check("scan chains", not broken and unchained == 0 and len(lengths) == chains,
+    report.check("scan chains", not broken and unchained == 0 and len(lengths) == count,
                  f"{len(lengths)} chains, {len(seen)} of {len(flops)} flops" + (f"; {broken[:3]}" if broken else ""))
     report.check("scan chain length", lengths and max(lengths) <= limit,
                  f"longest {max(lengths) if lengths else 0} (at most {limit}): " + " ".join(map(str, lengths)))
-    mixed = [i for i, clocks in enumerate(domains) if len(clocks) != 1]
-    registers = [i for i, clocks in enumerate(domains) if "aclk" in clocks]
+    mixed = [index for index, clocks in domains.items() if len(clocks) != 1]
+    registers = [index for index, clocks in domains.items() if "aclk" in clocks]
     report.check("scan clock domains", not mixed and len(registers) == 1,
                  f"aclk flops on chain {registers}" + (f", mixed clocks on {mixed}" if mixed else ""))
     report.check("scan chain ends", not bad_ends,
                  "no chain ends on a synchronizer's first stage" if not bad_ends else ", ".join(bad_ends))
+
+
+def clock_nets(block):
+    """Nets marked as clocks, and every net that one reaches through buffers, inverters and clock gates."""
+    todo = [net for net in block.getNets() if net.getSigType() == "CLOCK"]
+    todo += [bterm.getNet() for bterm in block.getBTerms() if bterm.getSigType() == "CLOCK" and bterm.getNet()]
+    found = set()
+    while todo:
+        net = todo.pop()
+        if net.getName() in found:
+            continue
+        found.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if master.startswith("ICG") and pin == "CLK":
+                output = inst.findITerm("GCLK")
+            elif re.match(r"^(BUF|INV|CKINV|HB)", master) and pin == "A":
+                output = inst.findITerm("Y")
+            else:
+                continue
+            if output is not None and output.getNet() is not None:
+                todo.append(output.getNet())
+    return found
+
+
+def grid_points(block, pitch, halo):
+    """The spare grid as the flow lays it out, without the points on a macro or its halo."""
+    core = block.getCoreArea()
+    step = round(pitch * DBU)
+    margin = round(halo * DBU)
+    columns = max(1, math.floor(core.dx() / step + 0.5))
+    rows = max(1, math.floor(core.dy() / step + 0.5))
+    macros = [box_of(inst) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    points = {}
+    for row in range(rows):
+        for column in range(columns):
+            x = core.xMin() + int((column + 0.5) * core.dx() / columns)
+            y = core.yMin() + int((row + 0.5) * core.dy() / rows)
+            if any(box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin for box in macros):
+                continue
+            points[f"r{row}c{column}"] = (x, y)
+    return points, columns, rows
+
+
+def register_median(block, patterns):
+    xs = []
+    ys = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isSequential() or is_spare(inst):
+            continue
+        if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in patterns):
+            x, y = inst.getLocation()
+            xs.append(x)
+            ys.append(y)
+    if not xs:
+        return None
+    return sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2]
+
+
+def check_spares(block, settings, report):
+    spares = [inst for inst in block.getInsts() if is_spare(inst)]
+    pitch = settings.get("spare_pitch")
+    if not isinstance(pitch, float):
+        report.check("spare cells", False, "no spare_pitch in the setup")
+        return
+    if pitch <= 0:
+        report.check("spare cells", not spares, "the level has no spare cells" if not spares
+                     else f"{len(spares)} spare cells, but spare_pitch is {pitch:g}")
+        return
+
+    # settings
+    names = ("spare_mix", "spare_flavour", "spare_beside", "tie_low", "halo", "chains")
+    missing = [name for name in names if name not in settings]
+    mix = settings.get("spare_mix")
+    beside = settings.get("spare_beside")
+    tie = settings.get("tie_low")
+    understood = (isinstance(mix, list) and len(mix) % 2 == 0 and all(count.isdigit() for count in mix[1::2])
+                  and isinstance(beside, list) and len(beside) % 3 == 0 and all(count.isdigit() for count in beside[1::3])
+                  and isinstance(tie, list) and len(tie) == 2)
+    if missing or not understood:
+        report.check("spare cells", False, f"no {', '.join(missing)} in the setup" if missing
+                     else "spare_mix, spare_beside or tie_low not understood")
+        return
+    flavour = settings["spare_flavour"]
+    tie_master, tie_pin = tie
+    tie_key = tie_master.split("_")[0].lower() + "_1"
+    contents = {tie_key: tie_master}
+    for cell, count in zip(mix[::2], mix[1::2]):
+        for index in range(1, int(count) + 1):
+            contents[f"{cell.lower()}_{index}"] = f"{cell}_ASAP7_75t_{flavour}"
+    points, columns, rows = grid_points(block, pitch, settings["halo"])
+    patterns = {}
+    for name, count, pattern in zip(beside[::3], beside[1::3], beside[2::3]):
+        for index in range(int(count)):
+            patterns[f"{name}{index}"] = pattern.split()
+
+    # groups by name
+    groups = {}
+    stray = []
+    for inst in spares:
+        match = re.match(r"^spare_([^_]+)_([^_]+_\d+)$", inst.getName())
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = inst
+        else:
+            stray.append(inst.getName())
+    expected = set(points) | set(patterns)
+    absent = sorted(expected - set(groups))
+    extra = sorted(set(groups) - expected)
+    wrong = sorted(group for group, members in groups.items()
+                   if {key: inst.getMaster().getName() for key, inst in members.items()} != contents)
+    faults = ([f"no group {name}" for name in absent] + [f"unplanned group {name}" for name in extra]
+              + [f"{name} not the mix" for name in wrong] + [f"stray {name}" for name in stray])
+    report.check("spare count", not faults,
+                 f"{len(groups)} groups, {len(points)} on the {columns} x {rows} grid off the macros and "
+                 f"{len(patterns)} beside registers, each {len(contents) - 1} {flavour} cells and a {tie_master.split('_')[0]}"
+                 if not faults else f"{len(faults)} faults: " + "; ".join(faults[:4]))
+    if not groups:
+        return
+
+    # places
+    cells_by_row = {}
+    for inst in block.getInsts():
+        if inst.isPlaced() and not inst.getMaster().isBlock() and not is_spare(inst):
+            box = box_of(inst)
+            cells_by_row.setdefault(box[1], []).append(box)
+    half = pitch * DBU / 2
+    faults = []
+    grid_worst = 0.0
+    beside_worst = 0.0
+    medians = {}
+    for group, members in sorted(groups.items()):
+        boxes = sorted(box_of(inst) for inst in members.values())
+        if any(box[1] != boxes[0][1] or box[0] != previous[2] for previous, box in zip(boxes, boxes[1:])):
+            faults.append(f"{group} not side by side in one row")
+        covered = sum(1 for other in cells_by_row.get(boxes[0][1], []) if any(overlaps(box, other) for box in boxes))
+        if covered:
+            faults.append(f"{group} overlaps {covered} cells")
+        x = (boxes[0][0] + boxes[-1][2]) / 2
+        y = (boxes[0][1] + boxes[0][3]) / 2
+        if group in points:
+            dx = abs(x - points[group][0])
+            dy = abs(y - points[group][1])
+            grid_worst = max(grid_worst, dx / DBU, dy / DBU)
+            if dx > half or dy > half:
+                faults.append(f"{group} {dx / DBU:.2f}, {dy / DBU:.2f} um off its grid point")
+        elif group in patterns:
+            key = tuple(patterns[group])
+            if key not in medians:
+                medians[key] = register_median(block, patterns[group])
+            if medians[key] is None:
+                faults.append(f"{group}: no register matches {' '.join(key)}")
+                continue
+            distance = math.hypot(x - medians[key][0], y - medians[key][1]) / DBU
+            beside_worst = max(beside_worst, distance)
+            if distance > 20:
+                faults.append(f"{group} {distance:.2f} um from its registers")
+    report.check("spare places", not faults,
+                 f"grid groups within {grid_worst:.2f} um of their points in x and y (at most {pitch / 2:g}), "
+                 f"the others within {beside_worst:.2f} um of their registers' median (at most 20), each in one row over no other cell"
+                 if not faults else "; ".join(faults[:4]))
+
+    # fixed
+    # odb keeps a DEF FIXED cell as FIRM, and LOCKED and COVER are fixed too
+    loose = sorted(f"{inst.getName()} {inst.getPlacementStatus()}" for inst in spares if not inst.isFixed())
+    statuses = sorted({inst.getPlacementStatus() for inst in spares})
+    report.check("spare fixed", not loose, f"{len(spares)} cells fixed ({' '.join(statuses)})"
+                 if not loose else f"{len(loose)} not fixed: " + "; ".join(loose[:4]))
+
+    # ties
+    faults = []
+    inputs = 0
+    for group, members in sorted(groups.items()):
+        low = block.findNet(f"spare_{group}_low")
+        tie_cell = members.get(tie_key)
+        if low is None or tie_cell is None:
+            faults.append(f"{group} has no {'low net' if low is None else 'tie cell'}")
+            continue
+        drivers = [iterm.getInst().getName() for iterm in low.getITerms() if iterm.isOutputSignal()]
+        output = tie_cell.findITerm(tie_pin)
+        if drivers != [tie_cell.getName()] or low.getBTerms() or output is None or output.getNet() is None \
+                or output.getNet().getName() != low.getName():
+            faults.append(f"{low.getName()} driven by {drivers or 'nothing'}")
+        for iterm in low.getITerms():
+            if not iterm.getInst().getName().startswith(f"spare_{group}_"):
+                faults.append(f"{low.getName()} reaches {iterm.getInst().getName()}")
+        for key, inst in sorted(members.items()):
+            if key == tie_key:
+                continue
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                if iterm.isInputSignal():
+                    inputs += 1
+                    if net is None or net.getName() != low.getName():
+                        faults.append(f"{pin} on {net.getName() if net else 'no net'}")
+                elif iterm.isOutputSignal() and net is not None:
+                    faults.append(f"{pin} drives {net.getName()}")
+    report.check("spare ties", not faults,
+                 f"{inputs} inputs on their own group's {tie_master.split('_')[0]}, every output open"
+                 if not faults else f"{len(faults)} faults: " + "; ".join(faults[:4]))
+
+    # scan chains and clocks
+    chains, broken = scan_chains(block, int(settings["chains"]))
+    chained = {inst.getName() for chain in chains.values() for inst in chain}
+    clocks = clock_nets(block)
+    flops = [inst for inst in spares if inst.getMaster().isSequential()]
+    faults = [f"{inst.getName()} on a scan chain" for inst in flops if inst.getName() in chained]
+    for inst in flops:
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getNet().getName() in clocks:
+                faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} on clock net {iterm.getNet().getName()}")
+    # a broken chain or an unclocked block leaves the walk incomplete
+    if broken or not clocks:
+        faults.append("scan chains broken" if broken else "no clock net found")
+    report.check("spare flops", not faults,
+                 f"none of {len(flops)} spare flops on the {len(chains)} scan chains or the {len(clocks)} clock nets"
+                 if not faults else "; ".join(faults[:4]))
 
 
 def check_layers(block, settings, report):
@@ -428,18 +696,24 @@ def main():
         print(__doc__)
         return 2
     database = sys.argv[1]
-    settings = read_setup(sys.argv[2] if len(sys.argv) > 2 else "flow/hn_wdb/setup.tcl")
+    setups = sys.argv[2:] or ["flow/hn_wdb/setup.tcl"]
+    missing = [path for path in [database] + setups if not os.path.isfile(path)]
+    if missing:
+        print(f"FAIL  inputs: no {', '.join(missing)}")
+        return 1
+    settings = read_setup(setups)
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
     report = Report()
-    print(f"checking {database}")
+    print(f"checking {database} with {' '.join(setups)}")
     check_area(block, settings, report)
     columns = check_macros(block, settings, report)
     if columns:
         check_density(block, columns, settings, report)
         check_pins(block, columns, settings, report)
     check_scan(block, settings, report)
+    check_spares(block, settings, report)
     check_layers(block, settings, report)
     print(f"{report.failures} failed" if report.failures else "all floorplan checks passed")
     return 1 if report.failures else 0

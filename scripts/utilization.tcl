@@ -26,12 +26,18 @@ foreach inst [$block getInsts] {
 
 # core
 set used 0.0
+set spare 0.0
+set spares 0
 set cells 0
 set taps 0
 set macros 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [$master getWidth] * double([$master getHeight]) / 1e6}]
+  if {[is_spare $inst]} {
+    set spare [expr {$spare + [$master getWidth] * double([$master getHeight]) / 1e6}]
+    incr spares
+  }
   if {[$master isBlock]} {
     incr macros
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -52,6 +58,7 @@ set column_limit [expr {100.0 * $control_density_max}]
 
 puts [format "core %.1f um2: %d cells, %d taps, %d macros, %.1f um2 used; %d fill and decap left out" \
   $core $cells $taps $macros $used $removed]
+puts [format "spare cells counted in the core: %d, %.1f um2 (%.2f%% of the core)" $spares $spare [expr {100.0 * $spare / $core}]]
 puts [format "control column x %.2f to %.2f um, y %.2f to %.2f um" \
   [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] \
   [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]

@@ -117,6 +117,12 @@ def trace(design, loads, drivers, index):
         net = pins[output][0]
 
 
+def tied(design, name):
+    group = "_".join(name.split("_")[:2])
+    _, pins = design.instances[name]
+    return all(nets == [f"{group}_low"] for pin, nets in pins.items() if pin in ("CLK", "D", "SE", "SI"))
+
+
 def main():
     if len(sys.argv) not in (2, 3):
         print(__doc__)
@@ -130,6 +136,10 @@ def main():
         chains = [trace(design, loads, drivers, index) for index in range(count)]
         chained = {name for flops, _, _ in chains for name in flops}
         loose = [name for name, (master, _) in design.instances.items() if FLOP.match(master) and name not in chained]
+        # an unused spare flop has every input on its group's tie net and
+        # belongs to no chain; a used one must be chained like any other
+        spares = [name for name in loose if name.startswith("spare_") and tied(design, name)]
+        loose = [name for name in loose if name not in spares]
         if loose:
             raise ChainError(f"{len(loose)} flops are on no chain, such as {loose[0]}")
     except (OSError, netlist.NetlistError, ChainError, KeyError) as error:
@@ -147,6 +157,8 @@ def main():
             out.write(f"chains = {count};\n")
             for index, (length, parity, _) in enumerate(lines):
                 out.write(f"length[{index}] = {length}; parity[{index}] = {parity};\n")
+    if spares:
+        print(f"{len(spares)} unused spare flops, every input tied, on no chain")
     total = sum(item[0] for item in lines)
     problems = []
     for clock, wanted in CLOCK_CHAINS.items():
