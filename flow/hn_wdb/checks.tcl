@@ -18,6 +18,28 @@ check_setup -verbose > $out/check_setup.txt
 set handle [open $out/check_setup.txt]
 set text [string trim [read $handle]]
 close $handle
+
+# unused spare flops have their clock tied low and are listed as unclocked,
+# which they are meant to be; every other line fails
+set block [ord::get_db_block]
+set kept {}
+set spare_clocks 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*(spare_\S+)/CLK$} $line -> name]} {
+    set inst [$block findInst $name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    if {$net ne "NULL" && [string match spare_*_low [$net getName]]} {
+      incr spare_clocks
+      continue
+    }
+  }
+  lappend kept $line
+}
+if {$spare_clocks} {
+  set kept [lsearch -all -inline -not -regexp $kept "There are $spare_clocks unclocked register/latch pins"]
+  puts "check_setup: $spare_clocks unclocked clock pins of unused spare flops, tied low"
+}
+set text [string trim [join $kept \n]]
 if {$text ne ""} { fail unconstrained "check_setup:\n$text" }
 report_checks -unconstrained -path_delay max -format end > $out/unconstrained.txt
 set handle [open $out/unconstrained.txt]

@@ -106,6 +106,10 @@ proc spares::place_group {name x y} {
     $inst setLocation $origin $row_y
     $inst setPlacementStatus FIRM
     set origin [expr {$origin + [$master getWidth]}]
+    # global_connect passes over untouchable cells, so the supplies go on here
+    foreach supply {VDD VSS} {
+      [$inst findITerm $supply] connect [$block findNet $supply]
+    }
     if {$tie eq ""} {
       set tie $inst
       [$inst findITerm [lindex $::tie_low 1]] connect $low
