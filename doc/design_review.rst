@@ -616,3 +616,77 @@ run 32's, release 1.1 (runs, record 18).
      - ``scan-shift`` of the grade (runs 29 and 32: 16 chains, 707
        cycles); hold buffers in runs/ (run 25: 2,757; run 29: 3,065;
        run 32: 3,166)
+
+Spare cell review
+-----------------
+
+The plan's spare cells and its metal-only revision of the ECO were
+reviewed once, against the requirements and the released base's figures.
+The group's area (17 cells, 2.09 um2), the cost in utilization and the
+timing of tied spare flops were recomputed and hold: OpenSTA passes over
+constant pins, so a spare flop tied low is an unclocked register, not an
+unconstrained endpoint. The cases below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 50
+     - Spare registers on a gated leaf lose writes. The base's field
+       ignores writes, so no ``u_csr`` gate opens when CREDIT_RESERVE is
+       written. Joined to the nearest leaf, which a gate for another
+       register drives, the spare flops load 1 at reset and never again:
+       a write of 3 reads back 1, and with 2 credits on a link the
+       metal-only revision picks a line that ``hn_wdb_eco`` holds.
+       Widening that gate's enable would load the other register on extra
+       cycles.
+     - serious
+     - The three registers join a ``u_csr`` leaf of ``clk`` that no gate
+       drives, found by query, and each data input carries its own load
+       condition (write, write of 0, clear, reset), built from spares.
+     - sign-off's bench on the metal-only revision's final netlist, whose
+       ECO runs write 3 and read 3, write 0 and read 3 with bit 4 set,
+       clear it, and starve a link with the reserve at 3
+   * - 51
+     - Chains over their limit. The base's longest chain holds 579 flops
+       against 580, so three registers joined to one chain take it to
+       582. The plan's Scan section still said 500 flops a chain, which
+       the released base breaks (8,762 flops in 16 chains), and the ECO
+       provision counted two registers where the change has three.
+     - serious
+     - The Scan section states the 580 of row 13; the three registers
+       join three different chains; the ECO provision counts three
+       registers.
+     - CI's chain check, and the scan-shift run through every chain of
+       ``hn_wdb_metal_eco``
+   * - 52
+     - Names of used spares. A spare flop renamed to its RTL register's
+       name would count in the frozen check, which knows cells by name,
+       as one cell removed and one added against a goal of 0; a sign-off
+       table that named spares by ``spare_*`` would also cover the three
+       live registers.
+     - moderate
+     - Used spares keep their names; equivalence matches renamed
+       registers; no sign-off table names spares by a pattern that covers
+       a used one.
+     - ``hn_wdb_metal_eco`` sign-off: equivalence with every register
+       matched, frozen ``cells_added`` 0 and ``cells_removed`` 0
+   * - 53
+     - The start database is a rebuild, not the taped-out base.
+       ``make signoff`` rebuilds the base before the metal-only stage, so
+       a rebuild that differs from the release by one trim swap or hold
+       buffer would be frozen against itself, and the masks would be
+       signed off on a base that the wafers do not have. Five repeats of
+       the placement stage do not show that the later stages repeat.
+     - moderate
+     - The release records a digest of its final base's base layers
+       (names, masters, places, orientations, fill) in the repository,
+       and the metal-only stage compares its start with it and stops on a
+       difference.
+     - five placement repeats with one MD5; the metal-only stage's log
+       with the release run's digest equal to the recorded one

@@ -125,6 +125,39 @@ to 580 flops and chain 4 to 580 (runs 18 and 19). ASAP7's scan flop has only an
 inverted output, so data inverts at every cell of a chain. Shift holds
 ``scan_en`` and ``test_mode`` high.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The 900 MHz base carries 29 groups of spare cells (493 cells, all L
+flavour), 25 on a grid of about 25 um over the core and four beside
+``u_csr``'s registers, the credit counters and the picker
+(Hematite-WDB implementation plan, spare cells). Their names begin with
+``spare_`` and the group (``spare_csr0_nand2x1_1``), their inputs are
+tied to the group's ``TIELOx1`` on the net ``spare_<group>_low``, and
+their outputs are open. Spare flops are on no scan chain and no clock
+net. The 1.0 GHz grade has no spare cells.
+
+A change that uses spares is made on the database that taped out, never on
+a rebuild. Its script must:
+
+* check the start database against the recorded digest of the taped-out
+  base (``scripts/base_digest.py``, ``eco/hn_wdb.base.digest``) and stop
+  on a difference;
+* take each new cell from the nearest free spare of its master, take its
+  inputs off the group's tie and keep its name;
+* join a used spare flop's clock to a leaf of the right clock that no clock
+  gate drives, unless the change also controls that gate, and put it on a
+  scan chain that stays within 580 flops;
+* leave every cell, fill included, in its place, size and flavour, and
+  route only signal wires on M1 to M7.
+
+Such a change respins the masks of the layers whose shapes it changes. The
+routed-block route of this flow routes every signal net again, so in
+practice every signal layer from M1 and V1 to M7 changes, and the grid's
+V7 to M9, the cell layers and the fill stay (``scripts/metal_changes.py``
+lists them). ``hn_wdb_metal_eco`` is the CREDIT_RESERVE change built this
+way (``make metal-signoff``).
+
 Speed grade 1.0 GHz
 -------------------
 

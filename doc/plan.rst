@@ -394,11 +394,76 @@ chains of 578 or 579, and each chain's last flop drives its ``scan_out``
 pin through a buffer beside the pin, as every other port has one. A
 synchronizer's second stage follows its first stage in the chain, so no
 chain ends on a first stage. ``scan_en`` gets a buffer tree in placement.
+Spare flops are on no chain until a change uses them.
 
 At 8,762 flops, 16 chains cannot keep to the 500 flops first planned, so
 the limit is 580 flops a chain. In ``shift`` both clocks run at 100 MHz
 from the tester, and every port has 4,000 ps of the cycle outside the
 block each way.
+
+Spare cells
+-----------
+
+The 900 MHz base carries spare cells, so that a late change can be made
+in the metal masks alone. They come in groups of 17 cells side by side in
+one row, all in the L flavour that the ECO's cells use:
+
+============ ===== =========================================================
+Cell         Count Use
+============ ===== =========================================================
+``SDFHx1``   2     registers
+``INVx2``    2     inversion, slew and hold repair
+``BUFx2``    2     slew and hold repair
+``NAND2x1``  2     logic
+``NOR2x1``   2     logic
+``AOI22x1``  1     logic
+``OAI22x1``  1     logic
+``AOI21x1``  1     logic
+``OAI21x1``  1     logic
+``AND2x2``   1     logic
+``OR2x2``    1     logic
+``TIELOx1``  1     ties every input of the group
+============ ===== =========================================================
+
+A group takes 2.085 um2. The floorplan stage places groups on a grid of
+6 by 5 points over the core (26.6 by 22.9 um), each at the free row
+stretch nearest its point, and leaves out the five points that fall on a
+macro or its halo. The global-placement stage first runs a trial
+placement, then places two groups beside the median of ``u_csr``'s
+registers, one beside the credit counters and the credit-term register
+and one beside the picker's registers, and places the block again around
+them. Every group is fixed before the placement that counts, so the
+placement, the tree and the fill are built around it. The 29 groups hold
+493 cells and 60.5 um2, 0.33% of the core, and they count in the core's
+utilization and in the control column's density.
+
+Every spare input is tied low through its group's ``TIELOx1``, and every
+output is open, so the function and the port traces are unchanged. Spare
+flops have their clock, data, scan input and scan enable tied, so they
+are neither clock sinks nor chain members. Spare names begin with
+``spare_`` and then the group (``spare_r2c3_nand2x1_1``,
+``spare_csr0_sdfhx1_2``). Combinational spares and the tie nets are
+marked untouchable, so that no repair uses or buffers them; the flops are
+not, because the tree builder stops on an untouchable register. A spare
+keeps its name when a change uses it. The 1.0 GHz grade has no spare
+cells.
+
+The metal-only revision ``hn_wdb_metal_eco`` builds the CREDIT_RESERVE
+change from these cells alone, on the base's final database. Its cone is
+``eco/credit_reserve_spare_cone.v``, the all-layer cone mapped again onto
+the group's cell types (35 cells and three registers, four cells deep on
+the credit path), and each cell goes to the nearest free spare of its
+master. The three registers join the nearest ``u_csr`` leaf of ``clk``
+that no clock gate drives, because the base's field opens no gate on a
+write, and their load condition is built into their data inputs. They
+join three different chains, each at most 579 flops long in the base.
+The old credit-term cells stay, with their outputs disconnected. No cell
+is added, moved, resized or given another flavour, fill stays, and so no
+trim or repair that inserts or sizes cells can run; a slew or hold miss
+may be mended only with spare buffers and inverters. The base keeps at
+least 10 ps of setup and 8 ps of hold at sign-off for this revision's
+route. The revision starts only from a base whose layers match the
+digest recorded for the release (``eco/hn_wdb.base.digest``).
 
 Timing closure
 --------------

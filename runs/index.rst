@@ -144,6 +144,22 @@ run 13.
     buffers, full new route
 32  grade ECO trim, 33 swaps, signed   ECO      eco       +10.0   0       +8.5      0         0 router  7,915.4 um2
     off
+33  900 MHz base with 29 spare groups, f80a351  placed    +1.6    0       -7.3      -         -         7,225.3 um2
+    trial placement first (record 19)
+33  clock tree and repair              f80a351  cts       +4.6    0       +6.7      -         -         7,615.8 um2
+33  global route and repair            f80a351  grt       +11.7   0       +4.7      0         -         7,829.0 um2
+33  detailed route, extracted          f80a351  routed    -38.4   -1,515  -19.3     0         0 router  7,829.0 um2
+33  routed block (a), trim, 39 swaps   f80a351  eco       +10.9   0       -2.8      0         0 router  7,916.9 um2
+33  routed block (c), second hold      f80a351  eco       +10.0   0       +8.0      0         0 router  7,929.6 um2
+    repair, trim, 173 swaps; clock
+    report fails (60.5 ps)
+33  routed block (d), capture gates    f80a351  eco       +10.1   0       +8.1      0         0 router  7,923.0 um2
+    settled, trim, 158 swaps; clock
+    report passes (46.9 ps)
+34  placement and clock stages         f80a351  cts       +4.6    0       +6.7      -         -         7,615.8 um2
+    repeated, one MD5 each
+35  metal-only stage on run 33, every  ECO      eco       -152.3  -17,977 -34.9     0         0 router  -
+    net routed again, no repair
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -195,3 +211,6 @@ Records
   routed-block fixes.
 * ``18-release-1.1.rst``: run 32, one ``make signoff`` that signed off
   all four levels, and the release runs of release 1.1.
+* ``19-spare-cells.rst``: runs 33 to 35, the spare groups, the mirroring
+  step in a session of its own, the new base's closure, the digest of the
+  base and the first metal-only trial.
