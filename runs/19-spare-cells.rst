@@ -224,7 +224,13 @@ close. Two causes show in the paths:
 
 The committed cone, ``eco/credit_reserve_spare_cone.v``, needs fewer cells
 of the types that a group holds one of (14 against 20, at most 3 of a
-type) and is four cells deep on the credit path; it has not been routed.
+type) and is four cells deep on the credit path. Its edit alone, run on
+run 33's base without the route, bound 30 of its 38 cells within 11 um
+of their places and the farthest, a read-data term, 34.2 um away; its
+register spares are ``spare_csr0_sdfhx1_2``, ``spare_csr1_sdfhx1_2``
+and ``spare_credits0_sdfhx1_2``, which ``signoff/hn_wdb_metal_eco.toml``
+names under ``except``. It has not been routed, and the names must be
+read again from the release base's stage log.
 The route has to keep the base's wires of every unchanged net, so that
 the rest of the block keeps its timing. The next step is to route the 77
 changed nets alone, with every other net's wires held as special wires

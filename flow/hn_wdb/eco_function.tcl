@@ -165,8 +165,6 @@ proc eco_edit::place_added {added inputs} {
 # master, nearest pairs first
 proc eco_edit::bind_spares {cells inputs takeovers} {
   set block [ord::get_db_block]
-  set outputs [dict create]
-  dict for {name old} $takeovers { dict set outputs $name $old }
   set fixed [dict create]
   set members [dict create]
   foreach cell $cells {
@@ -178,8 +176,8 @@ proc eco_edit::bind_spares {cells inputs takeovers} {
       if {$net in $inputs} {
         set driver [driver_of [$block findNet $net]]
         if {$driver ne "NULL"} { lappend points [location_of [$driver getInst]] }
-      } elseif {[dict exists $outputs $net]} {
-        foreach iterm [[$block findNet [dict get $outputs $net]] getITerms] {
+      } elseif {[dict exists $takeovers $net]} {
+        foreach iterm [[$block findNet [dict get $takeovers $net]] getITerms] {
           if {[$iterm isInputSignal]} { lappend points [location_of [$iterm getInst]] }
         }
       }
@@ -199,7 +197,7 @@ proc eco_edit::bind_spares {cells inputs takeovers} {
       lassign $cell master name connections
       set points [dict get $fixed $name]
       foreach {pin net} $connections {
-        if {$net eq "" || $net in $inputs || [dict exists $outputs $net]} continue
+        if {$net eq "" || $net in $inputs || [dict exists $takeovers $net]} continue
         foreach peer [dict get $members $net] {
           if {$peer ne $name} { lappend points [dict get $place $peer] }
         }
