@@ -270,7 +270,10 @@ Not run
 No ``make signoff`` ran on this flow, and ``hn_wdb``, ``hn_wdb_eco`` and
 ``hn_wdb_metal_eco`` are not signed off on it. The base with the supply
 fix has not been rebuilt to its route, so attempt (d)'s figures are those
-of a base whose spares lack supplies. The all-layer
+of a base whose spares lack supplies. A rebuild with the fix, started
+late, gave run 33's figures after placement and after the tree (+1.6 ps
+and +4.6 / +6.7 ps, the same instance counts), and had not ended when
+this record was written. The all-layer
 revision was started on run 33's base and stopped, since that base fails
 the clock report. The grade's routed-block and ECO stages were not
 rerun; their settings and code paths are release 1.1's.
