@@ -9,8 +9,10 @@ Run 33 is the new base, built by ``make place`` and ``make
 build/.../route/final.odb`` in a build folder of its own and then by the
 routed-block and final stages run by hand, at eight threads. Run 34 is the
 repeats of the placement and clock stages, and run 35 the metal-only stage
-on run 33's base. None of them went through ``make signoff``, and the
-base has not been signed off.
+on run 33's base. Their scripts are those of commit 13d44eb, apart from
+the fixes that bd112f8 made after them (the spares' supplies and the flow
+check's tied clocks) and the cone that run 35 used, named below. None of
+them went through ``make signoff``, and the base has not been signed off.
 
 Mirroring
 ---------
@@ -132,6 +134,9 @@ ended at +10.1 ps and +8.1 ps, and the clock report passed:
 
    port registers 1898, worst +46.9 ps at u_addr_cam.line[927]$_DFF_P_/CLK, 0 over 55 ps
    clock tree limits met
+
+``runs/route_spares.png`` is attempt (c)'s routed base, drawn by the
+final stage.
 
 Sign-off of attempt (c)
 -----------------------
