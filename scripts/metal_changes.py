@@ -8,21 +8,11 @@ masks that the change respins.
 """
 
 import collections
-import os
 import sys
 
 import odb
 
-
-def read(path):
-    if not os.path.isfile(path):
-        raise RuntimeError(f"no database {path}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise RuntimeError(f"{path} holds no block")
-    return chip.getBlock()
+from eco_cells import read
 
 
 def cells(block):
