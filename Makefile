@@ -411,7 +411,10 @@ METAL_THREADS := 4
 METAL_DIGEST := eco/$(LEVEL).base.digest
 METAL_STAGE_IN := $(ECO_BASE) $(METAL_DIGEST) scripts/base_digest.py eco/credit_reserve_spare_cone.v \
 	$(SETUP) $(LIB) $(SDC) flow/lib/clocks.tcl flow/$(DESIGN)/eco_function.tcl flow/$(DESIGN)/metal_eco.tcl \
-	flow/$(DESIGN)/metal_route.py flow/$(DESIGN)/metal_splice.py
+	flow/$(DESIGN)/metal_route.py flow/$(DESIGN)/metal_splice.py flow/$(DESIGN)/metal_check.py
+# routes of the changed nets, each checked against the kept wires; a kept
+# net in a violation with a routed one is routed again in the next pass
+METAL_PASSES := 4
 METAL_FINAL_IN := $(METAL_BUILD)/eco/$(DESIGN).odb $(SETUP) $(LIB) $(SDC) flow/$(DESIGN)/final.tcl \
 	flow/$(DESIGN)/views.tcl
 
@@ -429,10 +432,20 @@ $(METAL_BUILD)/eco/$(DESIGN).odb: $(METAL_BUILD)/eco/inputs.sha
 	cat $(METAL_BUILD)/eco/digest.log
 	BUILD=$(METAL_BUILD) ECO_INPUT=$(ECO_BASE) ECO_CONE=eco/credit_reserve_spare_cone.v \
 		openroad -exit -no_init -threads $(METAL_THREADS) -log $(METAL_BUILD)/eco/openroad.log flow/$(DESIGN)/metal_eco.tcl
-	BUILD=$(METAL_BUILD) THREADS=$(METAL_THREADS) openroad -python -exit -no_splash -threads $(METAL_THREADS) \
-		flow/$(DESIGN)/metal_route.py > $(METAL_BUILD)/eco/route.log 2>&1 || { tail -20 $(METAL_BUILD)/eco/route.log; exit 1; }
-	grep '^metal_route' $(METAL_BUILD)/eco/route.log
-	BUILD=$(METAL_BUILD) openroad -python -exit -no_splash flow/$(DESIGN)/metal_splice.py
+	rm -f $(METAL_BUILD)/eco/reroute_nets.txt
+	for pass in $$(seq 1 $(METAL_PASSES)); do \
+		BUILD=$(METAL_BUILD) THREADS=$(METAL_THREADS) openroad -python -exit -no_splash -threads $(METAL_THREADS) \
+			flow/$(DESIGN)/metal_route.py > $(METAL_BUILD)/eco/route_$$pass.log 2>&1 || \
+			{ tail -20 $(METAL_BUILD)/eco/route_$$pass.log; exit 1; }; \
+		grep '^metal_route' $(METAL_BUILD)/eco/route_$$pass.log; \
+		BUILD=$(METAL_BUILD) openroad -python -exit -no_splash flow/$(DESIGN)/metal_splice.py || exit 1; \
+		BUILD=$(METAL_BUILD) PASS=$$pass openroad -python -exit -no_splash -threads $(METAL_THREADS) \
+			flow/$(DESIGN)/metal_check.py > $(METAL_BUILD)/eco/check_$$pass.log 2>&1; status=$$?; \
+		grep '^metal_check' $(METAL_BUILD)/eco/check_$$pass.log; \
+		if [ $$status -eq 0 ]; then exit 0; fi; \
+		if [ $$status -ne 3 ]; then tail -5 $(METAL_BUILD)/eco/check_$$pass.log; exit 1; fi; \
+	done; \
+	echo "metal stage: violations left after $(METAL_PASSES) passes"; exit 1
 
 $(METAL_BUILD)/route/final.odb: $(METAL_BUILD)/final/inputs.sha
 	mkdir -p $(@D)

@@ -454,22 +454,34 @@ cells.
 
 The metal-only revision ``hn_wdb_metal_eco`` builds the CREDIT_RESERVE
 change from these cells alone, on the base's final database. Its cone is
-``eco/credit_reserve_spare_cone.v``, the all-layer cone mapped again onto
-the group's cell types (34 cells and three registers), and each cell goes
-to the nearest free spare of its master, the cells behind the late
-next-credit terms first. The credit term is two cells deep from the REQ
-credits and up to four from the DAT credits, against two in the
-all-layer cone. The three registers join the nearest ``u_csr`` leaf of ``clk``
+``eco/credit_reserve_spare_cone.v``: the reserve register, the
+BAD_RESERVE status bit and the read data of the all-layer cone mapped
+onto the group's cell types, and, for the credit term, only the DAT
+links' "count below the reserve" terms (40 cells). The base registers the
+term from the counts with and without a pick through three gates that
+select on the pick after it arrives, and those gates keep their places
+and their REQ inputs; each new term takes the input pins of the DAT
+"count is zero" term that it replaces. The credit term's depth from the
+pick is therefore the base's, and the reserve, which comes from the write
+path ahead of its register, meets two spare cells before those gates.
+The cone holds 63 cells and three registers, and each cell goes to the
+nearest free spare of its master, the cells behind the reserve's inputs
+first. The three registers join the nearest ``u_csr`` leaf of ``clk``
 that no clock gate drives, because the base's field opens no gate on a
 write, and their load condition is built into their data inputs. They
 join three different chains, each at most 579 flops long in the base.
-The old credit-term cells stay, with their outputs disconnected. No cell
-is added, moved, resized or given another flavour, fill stays, and so no
-trim or repair that inserts or sizes cells can run; a slew or hold miss
-may be mended only with spare buffers and inverters. Only the changed
+The old "count is zero" cells stay, with the outputs that only those pins
+loaded left open. No cell is added, moved, resized or given another
+flavour, fill stays, and so no trim or repair that inserts or sizes cells
+can run; a slew or hold miss may be mended only with spare buffers and
+inverters. Only the changed
 nets are routed: every other signal net keeps its wires, which a session
 of its own holds as fixed special wires while the router works, and the
-new wires are then copied into the edited database. The base keeps at
+new wires are then copied into the edited database. That session's
+router does not apply every spacing rule between its wires and the held
+ones, so the copy is checked with the router's checker where every net
+is an ordinary net, and a kept net found in a violation with a new wire
+is routed again with the changed nets, up to four passes. The base keeps at
 least 10 ps of setup and 8 ps of hold at sign-off for this revision's
 route. The revision starts only from a base whose layers match the
 digest recorded for the release (``eco/hn_wdb.base.digest``).

@@ -163,7 +163,7 @@ proc eco_edit::place_added {added inputs} {
 # places of the cone's cells from the base cells on their nets, relaxed
 # among each other, then each cell bound to the nearest free spare of its
 # master, nearest pairs first
-proc eco_edit::bind_spares {cells inputs takeovers} {
+proc eco_edit::bind_spares {cells inputs takeovers pin_takeovers} {
   set block [ord::get_db_block]
   set fixed [dict create]
   set members [dict create]
@@ -180,6 +180,10 @@ proc eco_edit::bind_spares {cells inputs takeovers} {
         foreach iterm [[$block findNet [dict get $takeovers $net]] getITerms] {
           if {[$iterm isInputSignal]} { lappend points [location_of [$iterm getInst]] }
         }
+      } elseif {[dict exists $pin_takeovers $net]} {
+        foreach {pin old} [dict get $pin_takeovers $net] {
+          lappend points [location_of [$block findInst [lindex [split $pin /] 0]]]
+        }
       }
     }
     dict set fixed $name $points
@@ -192,12 +196,14 @@ proc eco_edit::bind_spares {cells inputs takeovers} {
     if {![llength $points]} { set points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]] }
     dict set place $name [centroid $points]
   }
-  for {set pass 0} {$pass < 8} {incr pass} {
+  # a cell with no base cell on its nets starts at the core's centre, and
+  # each pass moves it one cell nearer the base cells along the cone
+  for {set pass 0} {$pass < 32} {incr pass} {
     foreach cell $cells {
       lassign $cell master name connections
       set points [dict get $fixed $name]
       foreach {pin net} $connections {
-        if {$net eq "" || $net in $inputs || [dict exists $takeovers $net]} continue
+        if {$net eq "" || $net in $inputs || [dict exists $takeovers $net] || [dict exists $pin_takeovers $net]} continue
         foreach peer [dict get $members $net] {
           if {$peer ne $name} { lappend points [dict get $place $peer] }
         }
@@ -312,6 +318,16 @@ proc eco_edit::apply {cone_file} {
     _11589_ _55135_/Y
     _11631_ _56063_/Y
     _11630_ _56058_/Y
+    _00453_ {dat0_credits[0]$_SDFF_PP0_/QN}
+    _00454_ {dat0_credits[1]$_SDFF_PP0_/QN}
+    _00455_ {dat0_credits[2]$_SDFF_PP0_/QN}
+    _00410_ {dat0_credits[3]$_SDFF_PP0_/QN}
+    _03807_ {u_credits.returned[1]$_DFF_P_/QN}
+    _00450_ {dat1_credits[0]$_SDFF_PP0_/QN}
+    _00451_ {dat1_credits[1]$_SDFF_PP0_/QN}
+    _00452_ {dat1_credits[2]$_SDFF_PP0_/QN}
+    _00411_ {dat1_credits[3]$_SDFF_PP0_/QN}
+    _00409_ {u_credits.returned[2]$_DFF_P_/QN}
     _00176_ {cfg_read_word[0]$_DFF_P_/QN}
     _23773_ _41991_/Y
     _23768_ _41985_/Y
@@ -327,6 +343,10 @@ proc eco_edit::apply {cone_file} {
     rdata_4_next _23893_
     rdata_5_next _23885_
   }
+  if {[info exists ::eco_takeovers]} { set takeovers $::eco_takeovers }
+  # each of these outputs takes over the listed input pins instead, each
+  # named with the net that it leaves
+  set pin_takeovers [expr {[info exists ::eco_pin_takeovers] ? $::eco_pin_takeovers : {}}]
 
   # the new registers of the ECO synthesis have no enable, so they join an
   # ungated clock leaf of u_csr
@@ -373,6 +393,9 @@ proc eco_edit::apply {cone_file} {
   dict for {name old} $takeovers {
     if {$name ni $outputs} { error "$name is not an output of $cone_file" }
   }
+  dict for {name pins} $pin_takeovers {
+    if {$name ni $outputs} { error "$name is not an output of $cone_file" }
+  }
   set problems {}
   foreach name [lsort -unique [concat $inputs [dict values $takeovers]]] {
     if {![dict exists $drivers $name]} {
@@ -388,6 +411,25 @@ proc eco_edit::apply {cone_file} {
     set driver [driver_of $net]
     set found [expr {$driver eq "NULL" ? "nothing" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
     if {$found ne [db_name $expected]} { lappend problems "net $name is driven by $found, expected $expected" }
+  }
+  set pin_moves {}
+  dict for {name pins} $pin_takeovers {
+    foreach {pin old} $pins {
+      lassign [split $pin /] inst_name pin_name
+      set inst [$block findInst $inst_name]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+        lappend problems "input pin $pin is not in the block"
+        continue
+      }
+      set net [$iterm getNet]
+      set found [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+      if {$found ne $old} {
+        lappend problems "pin $pin is on $found, expected $old"
+        continue
+      }
+      lappend pin_moves [list $iterm $name $old]
+    }
   }
   if {[llength $problems]} {
     foreach problem $problems { puts "eco: $problem" }
@@ -406,7 +448,7 @@ proc eco_edit::apply {cone_file} {
   }
 
   # a metal-only change binds each cone cell to a free spare instead
-  if {$::eco_spares} { set bound [bind_spares $cells $inputs $takeovers] }
+  if {$::eco_spares} { set bound [bind_spares $cells $inputs $takeovers $pin_takeovers] }
 
   set nets [dict create]
   foreach name $inputs { dict set nets $name [$block findNet $name] }
@@ -442,10 +484,23 @@ proc eco_edit::apply {cone_file} {
     $iterm disconnect
     $iterm connect [dict get $nets $name]
   }
+  set left {}
+  foreach move $pin_moves {
+    lassign $move iterm name old
+    $iterm disconnect
+    $iterm connect [dict get $nets $name]
+    puts "eco: $name takes [$iterm getName] from $old"
+    lappend left $old
+  }
   # a metal-only change leaves the old cells in place, and an old net left
   # with its driver alone goes, since the router wants every pin on a guide
   set removed 0
-  dict for {name old} $takeovers {
+  # in the order of the lists: the order of removal decides new ids
+  set olds {}
+  foreach old [concat [dict values $takeovers] $left] {
+    if {$old ni $olds} { lappend olds $old }
+  }
+  foreach old $olds {
     set net [$block findNet $old]
     if {$net eq "NULL"} continue
     if {!$::eco_spares} {

@@ -6,6 +6,8 @@ session of its own, every other signal net is made special with its
 shapes as special wires, which the router keeps as they are, and the
 changed nets are routed around them. metal_splice.py then copies their
 wiring into the edited database, which keeps every other wire of the base.
+Kept nets listed in eco/reroute_nets.txt by metal_check.py are routed
+again with them.
 
 Usage: openroad -python -exit flow/hn_wdb/metal_route.py  (BUILD names the
 build folder, THREADS the thread count)
@@ -36,6 +38,18 @@ with open(f"{out}/changed_nets.txt") as names:
     changed = names.read().split()
 if not changed:
     sys.exit("metal_route: no changed nets")
+# kept nets that metal_check.py found in a violation with a routed one lose
+# their wires here and are routed again with the changed nets
+again = []
+if os.path.exists(f"{out}/reroute_nets.txt"):
+    with open(f"{out}/reroute_nets.txt") as names:
+        again = names.read().split()
+for name in again:
+    net = block.findNet(name)
+    if net is None or net.getWire() is None or name in changed:
+        sys.exit(f"metal_route: {name} is not a kept routed net")
+    odb.dbWire.destroy(net.getWire())
+routed = changed + again
 
 
 # held nets
@@ -66,27 +80,31 @@ def hold(net):
 held = 0
 shapes = 0
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in changed:
+    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in routed:
         continue
     if net.getWire() is None:
         continue
     shapes += hold(net)
     held += 1
-for name in changed:
+for name in routed:
     net = block.findNet(name)
     if net is None:
         sys.exit(f"metal_route: changed net {name} is not in the DEF")
     if net.getWire() is not None:
         sys.exit(f"metal_route: changed net {name} still has a wire")
-print(f"metal_route: {held} nets held as {shapes} special shapes, {len(changed)} nets to route")
+print(f"metal_route: {held} nets held as {shapes} special shapes, {len(routed)} nets to route "
+      f"({len(changed)} changed, {len(again)} kept nets again)")
 
 # route
 tcl("set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]")
 tcl("foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
 tcl(f"global_route -congestion_iterations 50 -congestion_report_file {out}/congestion.rpt")
-tcl(f"detailed_route -output_drc {out}/drc.rpt -drc_report_iter_step 5 -verbose 1")
+# a new wire that meets a held one which the router cannot move (a short
+# at a spare's pin under a kept wire) stays to the last iteration, so the
+# route stops at 20 and metal_check.py sends the held net to the next pass
+tcl(f"detailed_route -output_drc {out}/drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1")
 violations = int(tcl("detailed_route_num_drvs"))
 tcl(f"write_db {out}/scratch.odb")
+with open(f"{out}/route_violations.txt", "w") as handle:
+    handle.write(f"{violations}\n")
 print(f"metal_route: router violations {violations}")
-if violations:
-    sys.exit(f"metal_route: the route left {violations} violations")

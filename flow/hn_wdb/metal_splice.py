@@ -98,20 +98,27 @@ routed_db, routed = open_block(f"{out}/scratch.odb")
 edited_db, edited = open_block(f"{out}/edited.odb")
 with open(f"{out}/changed_nets.txt") as names:
     changed = names.read().split()
+# kept nets that the route made again (metal_check.py) replace their wires
+again = []
+if os.path.exists(f"{out}/reroute_nets.txt"):
+    with open(f"{out}/reroute_nets.txt") as names:
+        again = names.read().split()
 
 # every other net of the route's session is held, so nothing else is routed
 for net in routed.getNets():
-    if not net.isSpecial() and net.getWire() is not None and net.getName() not in changed:
+    if not net.isSpecial() and net.getWire() is not None and net.getName() not in changed + again:
         sys.exit(f"metal_splice: {net.getName()} was routed but is not a changed net")
 
 shapes = 0
-for name in changed:
+for name in changed + again:
     source = routed.findNet(name)
     target = edited.findNet(name)
     if source is None or source.getWire() is None:
         sys.exit(f"metal_splice: {name} was not routed")
-    if target is None or target.getWire() is not None:
-        sys.exit(f"metal_splice: {name} is missing or already wired in the edited database")
+    if target is None or (target.getWire() is None) == (name in again):
+        sys.exit(f"metal_splice: {name} is missing, or wired against its list, in the edited database")
+    if name in again:
+        odb.dbWire.destroy(target.getWire())
     shapes += copy_wire(source, target, edited)
 odb.write_db(edited_db, f"{out}/hn_wdb.odb")
-print(f"metal_splice: {len(changed)} nets, {shapes} shapes copied into {out}/hn_wdb.odb")
+print(f"metal_splice: {len(changed)} changed and {len(again)} kept nets, {shapes} shapes copied into {out}/hn_wdb.odb")
