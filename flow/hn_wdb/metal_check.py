@@ -2,13 +2,15 @@
 the wires that it kept.
 
 The route's own session (metal_route.py) holds the kept nets as special
-wires, and its router does not apply every spacing rule between those and
-its own wires: run 39 had 24 corner-spacing and end-of-line violations of
-that kind, which the router did not report. So the spliced database is
-checked here with the router's checker over the area of the routed nets,
-where every net is an ordinary routed net again, and each kept net found
-in a violation with a routed one is added to eco/reroute_nets.txt, for
-metal_route.py to route again with the others.
+wires. Run 39's route left 24 corner-spacing and end-of-line violations
+that its router did not report: the kept wires were held without the
+router's patches (RECT entries, which the path walk does not yield), so
+the router did not see that metal. metal_route.py now holds the patches
+too, and this check stays as the stage's own look at the result: the
+spliced database is checked with the router's checker over the area of
+the routed nets, where every net is an ordinary routed net again, and
+each kept net found in a violation with a routed one is added to
+eco/reroute_nets.txt, for metal_route.py to route again with the others.
 
 The route's router stops on a new wire that meets a held one that it
 cannot move (a short at a spare's pin under a kept wire); the checker sees

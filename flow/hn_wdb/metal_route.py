@@ -3,7 +3,8 @@
 The router of this build does not read routed wires back from a database
 soundly (runs, record 11), so the edited block is read from its DEF in a
 session of its own, every other signal net is made special with its
-shapes as special wires, which the router keeps as they are, and the
+shapes, the router's patches included, as special wires, which the router
+keeps as they are, and the
 changed nets are routed around them. metal_splice.py then copies their
 wiring into the edited database, which keeps every other wire of the base.
 Kept nets listed in eco/reroute_nets.txt by metal_check.py are routed
@@ -71,6 +72,25 @@ def hold(net):
             else:
                 box = shape.getBox()
                 odb.dbSBox.create(swire, item.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            count += 1
+    # the router's patches are RECT entries of the wire, which the path
+    # walk does not yield; each is offset from the point before it
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif op == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            x1, y1, x2, y2 = [wire.getData(index + offset) for offset in range(4)]
+            odb.dbSBox.create(swire, decoder.getLayer(), point[0] + x1, point[1] + y1,
+                              point[0] + x2, point[1] + y2, "NONE")
             count += 1
     odb.dbWire.destroy(wire)
     net.setSpecial()
