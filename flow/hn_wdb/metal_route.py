@@ -2,13 +2,16 @@
 
 The router of this build does not read routed wires back from a database
 soundly (runs, record 11), so the edited block is read from its DEF in a
-session of its own, every other signal net is made special with its
-shapes, the router's patches included, as special wires, which the router
-keeps as they are, and the
-changed nets are routed around them. metal_splice.py then copies their
-wiring into the edited database, which keeps every other wire of the base.
-Kept nets listed in eco/reroute_nets.txt by metal_check.py are routed
-again with them.
+session of its own, every other signal net is made special without
+shapes, each of its wire's shapes (vias and the router's patches
+included) becomes an obstruction on its layer, and the changed nets are
+routed around them. Held as special wires instead, the kept nets' shapes
+took part in the router's spacing check but not in its corner-spacing and
+end-of-line checks, and the route left such violations against them
+(runs, record 21). metal_splice.py then copies the new wiring into the
+edited database, which keeps every other wire of the base. Kept nets
+listed in eco/reroute_nets.txt by metal_check.py are routed again with
+them.
 
 Usage: openroad -python -exit flow/hn_wdb/metal_route.py  (BUILD names the
 build folder, THREADS the thread count)
@@ -53,10 +56,16 @@ for name in again:
 routed = changed + again
 
 
-# held nets
+# held nets: every shape, patches included, becomes an obstruction on its
+# layer, and the net is made special without shapes. The path walk does not
+# yield the router's patches (RECT entries, each offset from the point
+# before it), so the wire is decoded for them too
+def obstruct(layer, x1, y1, x2, y2):
+    odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
+
+
 def hold(net):
     wire = net.getWire()
-    swire = odb.dbSWire.create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -68,13 +77,13 @@ def hold(net):
             if shape.isVia():
                 x, y = item.point.getX(), item.point.getY()
                 via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
-                odb.dbSBox.create(swire, via, x, y, "NONE")
+                for box in via.getBoxes():
+                    obstruct(box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+                    count += 1
             else:
                 box = shape.getBox()
-                odb.dbSBox.create(swire, item.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-            count += 1
-    # the router's patches are RECT entries of the wire, which the path
-    # walk does not yield; each is offset from the point before it
+                obstruct(item.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                count += 1
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     point = None
@@ -89,8 +98,7 @@ def hold(net):
         elif op == odb.dbWireDecoder.RECT:
             index = decoder.getJunctionId()
             x1, y1, x2, y2 = [wire.getData(index + offset) for offset in range(4)]
-            odb.dbSBox.create(swire, decoder.getLayer(), point[0] + x1, point[1] + y1,
-                              point[0] + x2, point[1] + y2, "NONE")
+            obstruct(decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
             count += 1
     odb.dbWire.destroy(wire)
     net.setSpecial()
@@ -112,7 +120,7 @@ for name in routed:
         sys.exit(f"metal_route: changed net {name} is not in the DEF")
     if net.getWire() is not None:
         sys.exit(f"metal_route: changed net {name} still has a wire")
-print(f"metal_route: {held} nets held as {shapes} special shapes, {len(routed)} nets to route "
+print(f"metal_route: {held} nets held as {shapes} obstructions, {len(routed)} nets to route "
       f"({len(changed)} changed, {len(again)} kept nets again)")
 
 # route
