@@ -476,8 +476,9 @@ flavour, fill stays, and so no trim or repair that inserts or sizes cells
 can run; a slew or hold miss may be mended only with spare buffers and
 inverters. Only the changed
 nets are routed: every other signal net keeps its wires, which a session
-of its own holds as obstructions (the router's patches included) while
-the router works, and the new wires are then copied into the edited
+of its own holds as obstructions (the router's patches included), within
+a window around the changed nets' cells outside which the signal layers
+are blocked, while the router works, and the new wires are then copied into the edited
 database. The copy is then checked with the router's checker where every
 net is an ordinary net, and a kept net found in a violation with a new
 wire is routed again with the changed nets, up to four passes. The base keeps at

@@ -182,6 +182,15 @@ run 13.
     off (setup, 24 spacing rules)
 39  grade base and ECO revision,       f80a351  eco       +10.0   0       +6.2      0         0 router  7,912.3 um2
     signed off
+40a metal-only trial on run 38's       ECO      eco       -338.8  -       -         -         -         -
+    base, reserve first in the cone
+40b reserve last, binding by pin       ECO      edit      -       -       -         -         -         -
+    takeovers; credit term +218.1 ps
+    (placement estimate)
+40c kept wires held with patches;      ECO      eco       -       -       -         -         111, 199  -
+    stopped, not converging                                                                   check
+40d kept wires as obstructions,        ECO      eco       -       -       -         -         2 router, -
+    route session and check only                                                              1 check
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records

@@ -4,8 +4,9 @@ The router of this build does not read routed wires back from a database
 soundly (runs, record 11), so the edited block is read from its DEF in a
 session of its own, every other signal net is made special without
 shapes, each of its wire's shapes (vias and the router's patches
-included) becomes an obstruction on its layer, and the changed nets are
-routed around them. Held as special wires instead, the kept nets' shapes
+included) that meets the window of the routed nets' cells becomes an
+obstruction on its layer, the signal layers are blocked outside that
+window, and the changed nets are routed around them. Held as special wires instead, the kept nets' shapes
 took part in the router's spacing check but not in its corner-spacing and
 end-of-line checks, and the route left such violations against them
 (runs, record 21). metal_splice.py then copies the new wiring into the
@@ -56,12 +57,38 @@ for name in again:
 routed = changed + again
 
 
-# held nets: every shape, patches included, becomes an obstruction on its
-# layer, and the net is made special without shapes. The path walk does not
-# yield the router's patches (RECT entries, each offset from the point
-# before it), so the wire is decoded for them too
+# the window: the routed nets' pins, their cells and ports, and a margin.
+# The route stays inside it, so only the held shapes that meet it are
+# needed; with every held shape of the block the session took 16 GB and
+# was stopped for memory beside the other levels' runs (run 41)
+margin = int(float(os.environ.get("WINDOW_MARGIN", "10")) * block.getDbUnitsPerMicron())
+boxes = []
+for name in routed:
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"metal_route: routed net {name} is not in the DEF")
+    boxes += [iterm.getInst().getBBox() for iterm in net.getITerms()]
+    boxes += [bterm.getBBox() for bterm in net.getBTerms()]
+if not boxes:
+    sys.exit("metal_route: the routed nets have no pins")
+die = block.getDieArea()
+window = (max(die.xMin(), min(box.xMin() for box in boxes) - margin),
+          max(die.yMin(), min(box.yMin() for box in boxes) - margin),
+          min(die.xMax(), max(box.xMax() for box in boxes) + margin),
+          min(die.yMax(), max(box.yMax() for box in boxes) + margin))
+dbu = block.getDbUnitsPerMicron()
+print("metal_route: window %.3f %.3f %.3f %.3f um" % tuple(value / dbu for value in window))
+
+
+# held nets: every shape that meets the window, patches included, becomes
+# an obstruction on its layer, and the net is made special without shapes.
+# The path walk does not yield the router's patches (RECT entries, each
+# offset from the point before it), so the wire is decoded for them too
 def obstruct(layer, x1, y1, x2, y2):
+    if x2 < window[0] or x1 > window[2] or y2 < window[1] or y1 > window[3]:
+        return 0
     odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
+    return 1
 
 
 def hold(net):
@@ -78,12 +105,11 @@ def hold(net):
                 x, y = item.point.getX(), item.point.getY()
                 via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
                 for box in via.getBoxes():
-                    obstruct(box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
-                    count += 1
+                    count += obstruct(box.getTechLayer(), x + box.xMin(), y + box.yMin(),
+                                      x + box.xMax(), y + box.yMax())
             else:
                 box = shape.getBox()
-                obstruct(item.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                count += 1
+                count += obstruct(item.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     point = None
@@ -98,8 +124,7 @@ def hold(net):
         elif op == odb.dbWireDecoder.RECT:
             index = decoder.getJunctionId()
             x1, y1, x2, y2 = [wire.getData(index + offset) for offset in range(4)]
-            obstruct(decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
-            count += 1
+            count += obstruct(decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
     odb.dbWire.destroy(wire)
     net.setSpecial()
     return count
@@ -120,6 +145,21 @@ for name in routed:
         sys.exit(f"metal_route: changed net {name} is not in the DEF")
     if net.getWire() is not None:
         sys.exit(f"metal_route: changed net {name} still has a wire")
+# outside the window every signal layer is blocked
+blocked = 0
+db_tech = block.getDataBase().getTech()
+low, high = [db_tech.findLayer(name).getRoutingLevel() for name in tcl("join $signal_layers").split()]
+for layer in db_tech.getLayers():
+    if layer.getType() != "ROUTING" or not low <= layer.getRoutingLevel() <= high:
+        continue
+    for x1, y1, x2, y2 in ((die.xMin(), die.yMin(), window[0], die.yMax()),
+                           (window[2], die.yMin(), die.xMax(), die.yMax()),
+                           (window[0], die.yMin(), window[2], window[1]),
+                           (window[0], window[3], window[2], die.yMax())):
+        if x2 > x1 and y2 > y1:
+            odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
+            blocked += 1
+print(f"metal_route: {blocked} blockages outside the window")
 print(f"metal_route: {held} nets held as {shapes} obstructions, {len(routed)} nets to route "
       f"({len(changed)} changed, {len(again)} kept nets again)")
 
