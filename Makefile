@@ -250,6 +250,10 @@ level-signoff: final
 
 # both revisions record into runs/signoff.csv, one at a time
 RECORD_LOCK := build/record.lock
+# the sessions of 13 to 16 GB (an ECO revision's stage at either grade, a
+# metal-only route) run one at a time: run 41 ran two beside the sign-off
+# runs, and the kernel stopped the route for memory
+MEMORY_LOCK := build/memory.lock
 
 signoff-run: $(LEVEL_DESIGN)
 	flock $(RECORD_LOCK) signoff run signoff/$(LEVEL).toml -j $(THREADS) --record --out $(BUILD)/signoff/full
@@ -373,7 +377,7 @@ $(ECO_BUILD)/final/inputs.sha: FORCE | $(ECO_BUILD)/eco/$(DESIGN).odb
 
 $(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
 	BUILD=$(ECO_BUILD) ECO_INPUT=$(ECO_BASE) ECO_EDIT=flow/$(DESIGN)/eco_function.tcl \
-		$(OPENROAD) $(ECO_BUILD)/eco/openroad.log flow/$(DESIGN)/eco.tcl
+		flock $(MEMORY_LOCK) $(OPENROAD) $(ECO_BUILD)/eco/openroad.log flow/$(DESIGN)/eco.tcl
 
 $(ECO_BUILD)/route/final.odb: $(ECO_BUILD)/final/inputs.sha
 	mkdir -p $(@D)
@@ -434,8 +438,8 @@ $(METAL_BUILD)/eco/$(DESIGN).odb: $(METAL_BUILD)/eco/inputs.sha
 		openroad -exit -no_init -threads $(METAL_THREADS) -log $(METAL_BUILD)/eco/openroad.log flow/$(DESIGN)/metal_eco.tcl
 	rm -f $(METAL_BUILD)/eco/reroute_nets.txt
 	for pass in $$(seq 1 $(METAL_PASSES)); do \
-		BUILD=$(METAL_BUILD) THREADS=$(METAL_THREADS) openroad -python -exit -no_splash -threads $(METAL_THREADS) \
-			flow/$(DESIGN)/metal_route.py > $(METAL_BUILD)/eco/route_$$pass.log 2>&1 || \
+		BUILD=$(METAL_BUILD) THREADS=$(METAL_THREADS) flock $(MEMORY_LOCK) \
+			openroad -python -exit -no_splash -threads $(METAL_THREADS) flow/$(DESIGN)/metal_route.py > $(METAL_BUILD)/eco/route_$$pass.log 2>&1 || \
 			{ tail -20 $(METAL_BUILD)/eco/route_$$pass.log; exit 1; }; \
 		grep '^metal_route' $(METAL_BUILD)/eco/route_$$pass.log; \
 		BUILD=$(METAL_BUILD) openroad -python -exit -no_splash flow/$(DESIGN)/metal_splice.py || exit 1; \
