@@ -78,22 +78,30 @@ module credit_reserve_spare_cone (
   // t2 = h & 1 <= s <= 2 and t3 = h & 1 <= s <= 3. The six terms come from
   // registers and have most of the cycle; the reserve is ahead of its
   // register and comes late, so it meets only the last two cells.
+  wire dat0_z_n_d, dat0_c1_reg;
   wire dat0_r0, dat0_z_n, dat0_z, dat0_t, dat0_h_n, dat0_c1, dat0_g0_n, dat0_g1_n;
   wire dat0_k1, dat0_k2, dat0_k3, dat0_t1, dat0_t2, dat0_t3;
   wire dat0_kept_hi_n, dat0_kept_lo_n, dat0_taken_hi_n, dat0_taken_lo_n;
+  wire dat1_z_n_d, dat1_c1_reg;
   wire dat1_r0, dat1_z_n, dat1_z, dat1_t, dat1_h_n, dat1_c1, dat1_g0_n, dat1_g1_n;
   wire dat1_k1, dat1_k2, dat1_k3, dat1_t1, dat1_t2, dat1_t3;
   wire dat1_kept_hi_n, dat1_kept_lo_n, dat1_taken_hi_n, dat1_taken_lo_n;
 
   // DAT0: p = c0 + ret is 0 (z), at least 1 (z_n) or 2 (t); g0_n and g1_n
-  // are ~(h & ~c1) and ~(h & c1)
-  NAND2x1_ASAP7_75t_L eco_dat0_z_n (.A(_00453_), .B(_03807_), .Y(dat0_z_n));
+  // are ~(h & ~c1) and ~(h & c1). z_n reaches five cells in several spare
+  // groups, and the counter's c1 register already drives a dozen base
+  // pins, so each goes through a spare buffer: without them run 43a's
+  // route left DAT1's z_n at 354 ps of slew and the c1 register's base pins
+  // at 323 ps, over the 320 ps limit
+  NAND2x1_ASAP7_75t_L eco_dat0_z_n (.A(_00453_), .B(_03807_), .Y(dat0_z_n_d));
+  BUFx2_ASAP7_75t_L eco_dat0_z_n_buf (.A(dat0_z_n_d), .Y(dat0_z_n));
   INVx2_ASAP7_75t_L eco_dat0_z (.A(dat0_z_n), .Y(dat0_z));
   NOR2x1_ASAP7_75t_L eco_dat0_t (.A(_00453_), .B(_03807_), .Y(dat0_t));
   NAND2x1_ASAP7_75t_L eco_dat0_h_n (.A(_00455_), .B(_00410_), .Y(dat0_h_n));
-  INVx2_ASAP7_75t_L eco_dat0_c1 (.A(_00454_), .Y(dat0_c1));
+  BUFx2_ASAP7_75t_L eco_dat0_c1_buf (.A(_00454_), .Y(dat0_c1_reg));
+  INVx2_ASAP7_75t_L eco_dat0_c1 (.A(dat0_c1_reg), .Y(dat0_c1));
   OR2x2_ASAP7_75t_L eco_dat0_g0_n (.A(dat0_h_n), .B(dat0_c1), .Y(dat0_g0_n));
-  OR2x2_ASAP7_75t_L eco_dat0_g1_n (.A(dat0_h_n), .B(_00454_), .Y(dat0_g1_n));
+  OR2x2_ASAP7_75t_L eco_dat0_g1_n (.A(dat0_h_n), .B(dat0_c1_reg), .Y(dat0_g1_n));
   NOR2x1_ASAP7_75t_L eco_dat0_k1 (.A(dat0_g0_n), .B(dat0_z_n), .Y(dat0_k1));
   NOR2x1_ASAP7_75t_L eco_dat0_k2 (.A(dat0_g0_n), .B(dat0_t), .Y(dat0_k2));
   AOI21x1_ASAP7_75t_L eco_dat0_k3 (.A1(dat0_c1), .A2(dat0_z_n), .B(dat0_h_n), .Y(dat0_k3));
@@ -110,13 +118,15 @@ module credit_reserve_spare_cone (
   OAI22x1_ASAP7_75t_L eco_dat0_taken_low (.A1(reserve_next_1), .A2(dat0_taken_lo_n), .B1(reserve_next_1_n), .B2(dat0_taken_hi_n), .Y(dat0_taken_low));
 
   // DAT1, the same
-  NAND2x1_ASAP7_75t_L eco_dat1_z_n (.A(_00450_), .B(_00409_), .Y(dat1_z_n));
+  NAND2x1_ASAP7_75t_L eco_dat1_z_n (.A(_00450_), .B(_00409_), .Y(dat1_z_n_d));
+  BUFx2_ASAP7_75t_L eco_dat1_z_n_buf (.A(dat1_z_n_d), .Y(dat1_z_n));
   INVx2_ASAP7_75t_L eco_dat1_z (.A(dat1_z_n), .Y(dat1_z));
   NOR2x1_ASAP7_75t_L eco_dat1_t (.A(_00450_), .B(_00409_), .Y(dat1_t));
   NAND2x1_ASAP7_75t_L eco_dat1_h_n (.A(_00452_), .B(_00411_), .Y(dat1_h_n));
-  INVx2_ASAP7_75t_L eco_dat1_c1 (.A(_00451_), .Y(dat1_c1));
+  BUFx2_ASAP7_75t_L eco_dat1_c1_buf (.A(_00451_), .Y(dat1_c1_reg));
+  INVx2_ASAP7_75t_L eco_dat1_c1 (.A(dat1_c1_reg), .Y(dat1_c1));
   OR2x2_ASAP7_75t_L eco_dat1_g0_n (.A(dat1_h_n), .B(dat1_c1), .Y(dat1_g0_n));
-  OR2x2_ASAP7_75t_L eco_dat1_g1_n (.A(dat1_h_n), .B(_00451_), .Y(dat1_g1_n));
+  OR2x2_ASAP7_75t_L eco_dat1_g1_n (.A(dat1_h_n), .B(dat1_c1_reg), .Y(dat1_g1_n));
   NOR2x1_ASAP7_75t_L eco_dat1_k1 (.A(dat1_g0_n), .B(dat1_z_n), .Y(dat1_k1));
   NOR2x1_ASAP7_75t_L eco_dat1_k2 (.A(dat1_g0_n), .B(dat1_t), .Y(dat1_k2));
   AOI21x1_ASAP7_75t_L eco_dat1_k3 (.A1(dat1_c1), .A2(dat1_z_n), .B(dat1_h_n), .Y(dat1_k3));
