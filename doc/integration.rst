@@ -154,12 +154,16 @@ a rebuild. Its script must:
 Such a change respins the masks of the layers whose shapes it changes.
 The flow's metal-only stage routes the changed nets alone and keeps every
 other wire, so only the layers that those nets reach change: V1 to M7
-for the CREDIT_RESERVE change on run 38's base, 76 nets in all. The
-grid's V7 to M9, the cell layers and the fill stay
-(``scripts/metal_changes.py`` lists the spares used, the nets and the
-layers). ``hn_wdb_metal_eco`` is the CREDIT_RESERVE change built this way
-(``make metal-signoff``), and it misses setup at the credit term's
-register by 26.1 ps in run 38, so its masks are not signed off.
+for the CREDIT_RESERVE change on run 41's base (run 43b), whose wires
+changed on 115 nets. The grid's V7 to M9, the cell layers and
+the fill stay (``scripts/metal_changes.py`` lists the spares used, the
+nets and the layers). ``hn_wdb_metal_eco`` is the CREDIT_RESERVE change
+built this way (``make metal-signoff``). It uses 70 spares and ended in
+SIGNOFF PASS in run 43b, made by stage; release 1.2, which would ship
+its masks, waits for one clean ``make signoff`` of all five levels.
+
+The route's own session takes about 15 GB, and the chip team's machine
+must allow for it beside whatever else runs.
 
 Speed grade 1.0 GHz
 -------------------

@@ -191,6 +191,17 @@ run 13.
     stopped, not converging                                                                   check
 40d kept wires as obstructions,        ECO      eco       -       -       -         -         2 router, -
     route session and check only                                                              1 check
+41  clean ``make signoff``, 71d60de,   f80a351  eco       +10.2   0       +8.3      0         0 router  7,922.7 um2
+    new machine, run 39's databases;
+    four levels signed off, metal-only
+    route stopped for memory (record
+    21)
+42  clean ``make signoff``, cd8f68c,   f80a351  -         -       -       -         -         -         -
+    stopped by hand at the base route
+43a metal-only on run 41's base, route ECO      eco       +9.8    0       +7.8      0         0 router  7,922.7 um2
+    window; 21 slew misses at sign-off
+43b 43a with spare buffers on z_n and  ECO      eco       +9.5    0       +7.8      0         0 router  7,922.7 um2
+    c1, signed off by stage
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -248,3 +259,8 @@ Records
 * ``20-metal-only-route.rst``: runs 36 to 39, the base with the spares'
   supplies signed off, the changed nets routed alone, the credit path on
   spare cells, the ``aclk`` offset at FF and the clean ``make signoff``.
+* ``21-credit-term-on-base-gates.rst``: runs 40 to 43, the credit term's
+  spare cells moved off the pick's path onto the base's own gates, the
+  kept wires held as obstructions and the check after the splice, the
+  route's memory, the clean runs 41 and 42, and the metal-only revision
+  signed off by stage.

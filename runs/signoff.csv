@@ -101,16 +101,16 @@ hn_wdb_metal_eco,bench_window_to_ns,1369.9
 hn_wdb_metal_eco,cell_area_um2,7922.71
 hn_wdb_metal_eco,core_area_um2,18298.5
 hn_wdb_metal_eco,die_area_um2,19502.2
-hn_wdb_metal_eco,excepted_endpoints,6062
+hn_wdb_metal_eco,excepted_endpoints,6060
 hn_wdb_metal_eco,exceptions,10
-hn_wdb_metal_eco,hold_slack_ns,0.008309
+hn_wdb_metal_eco,hold_slack_ns,0.007835
 hn_wdb_metal_eco,max_delays_ns,6.5
 hn_wdb_metal_eco,metal_cells_added,0
 hn_wdb_metal_eco,metal_cells_moved,0
 hn_wdb_metal_eco,metal_cells_resized,0
 hn_wdb_metal_eco,period_ns,1.111
-hn_wdb_metal_eco,power_mw,96.9676
-hn_wdb_metal_eco,setup_slack_ns,-0.026061
+hn_wdb_metal_eco,power_mw,96.9749
+hn_wdb_metal_eco,setup_slack_ns,0.009512
 hn_wdb_metal_eco,synth_cells,42171
-hn_wdb_metal_eco,timed_endpoints,38681
-hn_wdb_metal_eco,wire_length_um,609345
+hn_wdb_metal_eco,timed_endpoints,38680
+hn_wdb_metal_eco,wire_length_um,611717
