@@ -222,7 +222,9 @@ from run 42.
 Run 43: the metal-only stage on run 41's base
 ---------------------------------------------
 
-The trials copy run 41's 900 MHz build folder (base and ECO synthesis),
+The trials ran the stage of commit 4c1345a (run 43b; run 43a before the
+cone's buffers), whose later changes to ``metal_route.py`` are comments
+only. They copy run 41's 900 MHz build folder (base and ECO synthesis),
 whose final base has the recorded digest, and run the stage as ``make``
 runs it, at four threads.
 
@@ -327,4 +329,4 @@ base's. ``runs/route_metal_eco.png`` is the final stage's picture of run
 
 This is a sign-off made by stage on run 41's base, not the clean
 ``make signoff`` of five levels that release 1.2 needs; that run has not
-been made, and ``signoff/pending`` says so.
+been made, and the README's status says so.

@@ -6,8 +6,8 @@ session of its own, every other signal net is made special without
 shapes, each of its wire's shapes (vias and the router's patches
 included) that meets the window of the routed nets' cells becomes an
 obstruction on its layer, the signal layers are blocked outside that
-window, and the changed nets are routed around them. Held as special wires instead, the kept nets' shapes
-took part in the router's spacing check but not in its corner-spacing and
+window, and the changed nets are routed around them. Held as special
+wires instead, the kept nets' shapes took part in the router's spacing check but not in its corner-spacing and
 end-of-line checks, and the route left such violations against them
 (runs, record 21). metal_splice.py then copies the new wiring into the
 edited database, which keeps every other wire of the base. Kept nets
@@ -59,8 +59,9 @@ routed = changed + again
 
 # the window: the routed nets' pins, their cells and ports, and a margin.
 # The route stays inside it, so only the held shapes that meet it are
-# needed; with every held shape of the block the session took 16 GB and
-# was stopped for memory beside the other levels' runs (run 41)
+# needed (a third of the block's in run 43a). The session's peak memory,
+# about 15 GB, comes from the router's "stubborn tiles" iteration either
+# way; make runs it one session of that size at a time
 margin = int(float(os.environ.get("WINDOW_MARGIN", "10")) * block.getDbUnitsPerMicron())
 boxes = []
 for name in routed:
