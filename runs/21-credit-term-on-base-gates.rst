@@ -224,7 +224,7 @@ Run 43: the metal-only stage on run 41's base
 
 The trials ran the stage of commit 4c1345a (run 43b; run 43a before the
 cone's buffers), whose later changes to ``metal_route.py`` are comments
-only. They copy run 41's 900 MHz build folder (base and ECO synthesis),
+and the window's margin made a constant of the same 10 um. They copy run 41's 900 MHz build folder (base and ECO synthesis),
 whose final base has the recorded digest, and run the stage as ``make``
 runs it, at four threads.
 

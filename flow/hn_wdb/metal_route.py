@@ -7,8 +7,9 @@ shapes, each of its wire's shapes (vias and the router's patches
 included) that meets the window of the routed nets' cells becomes an
 obstruction on its layer, the signal layers are blocked outside that
 window, and the changed nets are routed around them. Held as special
-wires instead, the kept nets' shapes took part in the router's spacing check but not in its corner-spacing and
-end-of-line checks, and the route left such violations against them
+wires instead, the kept nets' shapes took part in the router's spacing
+check but not in its corner-spacing and end-of-line checks, and the
+route left such violations against them
 (runs, record 21). metal_splice.py then copies the new wiring into the
 edited database, which keeps every other wire of the base. Kept nets
 listed in eco/reroute_nets.txt by metal_check.py are routed again with
@@ -61,8 +62,11 @@ routed = changed + again
 # The route stays inside it, so only the held shapes that meet it are
 # needed (a third of the block's in run 43a). The session's peak memory,
 # about 15 GB, comes from the router's "stubborn tiles" iteration either
-# way; make runs it one session of that size at a time
-margin = int(float(os.environ.get("WINDOW_MARGIN", "10")) * block.getDbUnitsPerMicron())
+# way; make runs it one session of that size at a time. The margin is a
+# constant here, not a setting, so that the stage's stamp covers it
+WINDOW_MARGIN_UM = 10
+dbu = block.getDbUnitsPerMicron()
+margin = WINDOW_MARGIN_UM * dbu
 boxes = []
 for name in routed:
     net = block.findNet(name)
@@ -77,7 +81,6 @@ window = (max(die.xMin(), min(box.xMin() for box in boxes) - margin),
           max(die.yMin(), min(box.yMin() for box in boxes) - margin),
           min(die.xMax(), max(box.xMax() for box in boxes) + margin),
           min(die.yMax(), max(box.yMax() for box in boxes) + margin))
-dbu = block.getDbUnitsPerMicron()
 print("metal_route: window %.3f %.3f %.3f %.3f um" % tuple(value / dbu for value in window))
 
 
