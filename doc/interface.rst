@@ -375,8 +375,9 @@ Bits    Field              Reset Function
 [8]     ``CLR_COUNTERS``   0     writing 1 clears the three counters; reads 0
 ======= ================== ===== =====================================================
 
-The counters are 32 bits and wrap. ``REQ_COUNT`` counts at the end of R1
-and ``BEAT_COUNT`` at the end of D2. An error bit is set at the end of the
+The counters are 32 bits and wrap. ``REQ_COUNT`` counts at the end of R1,
+``BEAT_COUNT`` at the end of D2 and ``LINE_COUNT`` at the end of the pick
+cycle P0. An error bit is set at the end of the
 cycle in which its request or beat is checked (R1 or D1), and
 ``CREDIT_OVF`` at the edge at which the credit would have been added.
 Parity is checked on all 32 bytes of a beat, whatever its byte enables.

@@ -417,12 +417,6 @@ Readings of the interface document
 The bench holds the design to these readings where the document leaves a
 choice open.
 
-* A legal request is counted in ``REQ_COUNT`` at the end of its cycle R1, a
-  line in ``LINE_COUNT`` at the end of its pick cycle, and a beat in
-  ``BEAT_COUNT`` when it is written. Error bits are set at the end of the
-  cycle in which the request or beat is checked, and ``CREDIT_OVF`` at the
-  edge at which the credit would be added.
-* The parity check covers all 32 bytes of a beat, whatever its byte enables.
 * In test mode, state is reset at every edge that samples the reset pin low
   and readies and valids are low from the cycle after such an edge.
   ``mc_link_active`` follows the readies: it is low from the cycle after the
