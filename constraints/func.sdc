@@ -9,6 +9,15 @@ create_clock -name clk -period $::clock_period [get_ports clk]
 create_clock -name aclk -period [expr {2 * $::clock_period}] [get_ports aclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# the divider outside may deliver aclk up to 50 ps early or late against
+# clk at the pins, so paths between the two clocks carry that on top
+set aclk_offset 50
+foreach {from to} {clk aclk aclk clk} {
+  set_clock_uncertainty -setup [expr {33 + $aclk_offset}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $aclk_offset}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -87,12 +96,15 @@ set_output_delay {*}$registers -min 0 [get_ports {scan_out[15]}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock aclk 0 [get_ports aresetn]
 
-# rst_n is asserted asynchronously and reaches only the first stage of its
-# two-register synchronizer, so its setup is bounded to keep that stage near
-# the pin and its hold is not checked
+# rst_n is asserted asynchronously and reaches the first stage of its
+# two-register synchronizer, the register that tells the register slave of a
+# coming core reset and that slave's address readies, so its setup is
+# bounded to keep them near the pin and its hold is not checked
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# aresetn likewise, into its synchronizer in the aclk domain
+# aresetn likewise, into its synchronizer in the aclk domain, and into the
+# two response registers and the gates that hold bvalid and rvalid low
+# while it is low
 set_max_delay 500 -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]

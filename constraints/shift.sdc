@@ -59,10 +59,9 @@ set_output_delay {*}$registers -max 4000 $axi_out
 set_output_delay {*}$registers -min 0 $axi_out
 
 # resets
-# the tester sets both resets apart from the shift cycles, and in shift
-# every flop takes its scan input and every clock gate is held open, so the
-# reset pins reach no pin that captures; they are bounded by the 6,000 ps
-# that the tester leaves inside the cycle and their hold is not checked.
-# The scan shift simulation toggles both at random in every cycle.
-set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
-set_false_path -hold -from [get_ports {rst_n aresetn}]
+# the tester drives both like every other pin, so in a capture cycle their
+# hold into the registers is checked as well as their setup
+set_input_delay {*}$core -max 4000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$registers -max 4000 [get_ports aresetn]
+set_input_delay {*}$registers -min 0 [get_ports aresetn]

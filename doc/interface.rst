@@ -205,20 +205,28 @@ Entry choice
    cycle in which it is picked for release (see Release).
 
 REQ ``ready``
-   ``rxreqN_ready`` is high in cycle C+1 when all of these hold, evaluated
-   at the end of cycle C:
+   Port N has *room* at the end of cycle C when both of these hold:
 
    * ``CTRL.REQ_EN`` is 1, counting a write that takes effect at the end
      of cycle C, and the core is not in reset (see Resets);
-   * *free* - *pending* is at least N+1, where *free* is the number of
-     entries that will be free in cycle C+1 and *pending* is the number of
-     requests transferred in cycle C (legal or not);
    * *queued* + *pending_N* + 1 is at most 4, where *queued* is the number
      of DBIDResps that RSP port N will hold at the start of cycle C+1 and
      *pending_N* is 1 when port N transferred a request in cycle C.
 
-   Port 1 therefore needs two entries to spare, so a lone request on port 1
-   waits while only one entry is free.
+   Let *spare* be *free* - *pending*, where *free* is the number of entries
+   that will be free in cycle C+1 and *pending* is the number of requests
+   transferred in cycle C (legal or not). ``rxreqN_ready`` is high in cycle
+   C+1 when port N has room and *spare* is at least 2, or when port N has
+   room, *spare* is 1 and either port N holds the *favour* in cycle C+1 or
+   the other port has no room.
+
+   The favour is held by one port, port 0 after a core reset. At the end of
+   cycle C it passes to the other port when the port that holds it
+   transferred a request in cycle C, or when its ``valid`` was low in cycle
+   C while the other port's was high. While entries are short, the ports
+   therefore take turns at the last spare entry, and a request held on
+   either port is taken at the latest at the second cycle in which an entry
+   is offered.
 
 Size and beats
    ``size`` 6 writes both beats. A smaller write lies in the naturally
@@ -483,18 +491,22 @@ Core reset
    beat can never be taken as data of a new write.
 
    The register slave raises no address ready in an ``aclk`` cycle that
-   starts at a ``clk`` edge from *e* + 2 to *f* + 2. A register write that
-   would take effect at an edge from *e* + 3 to *f* + 2 is lost, and its
-   write response is still given.
+   starts at a ``clk`` edge from *e* to *f* + 2. A register write takes
+   effect at the ``clk`` edge after its transfer, so every register transfer
+   acts before the core's first reset edge *e* + 3 or after its last, and
+   none is lost.
 
 Register-slave reset
    ``aresetn`` is synchronized in the same way, with *e* and *f* counted
-   in ``aclk`` edges. From the ``aclk`` cycle after edge *e* + 2 the slave
-   holds all its readies and valids low, which ends a transaction in
+   in ``aclk`` edges. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while
+   ``aresetn`` is low, and a response that is pending at an edge that
+   samples ``aresetn`` low is dropped at that edge, so no response from
+   before a reset is given after it. From the ``aclk`` cycle after edge
+   *e* + 2 the slave holds its readies low, which ends a transaction in
    progress without a response, and it can raise a ready again from the
    ``aclk`` cycle after edge *f* + 2. After the reset ``bresp``, ``rresp``
-   and ``rdata`` are zero. A write transferred at edge *e* + 2 or
-   earlier still takes effect. The core's registers and all traffic are not
+   and ``rdata`` are zero. A write transferred at edge *e* + 2 or earlier
+   still takes effect. The core's registers and all traffic are not
    affected.
 
 Test mode

@@ -117,6 +117,8 @@ module hn_wdb #(
   logic reg_main;
   logic reg_reset_early;
   logic reg_reset;
+  logic core_reset_seen;
+  logic core_reset_coming;
 
   wdb_sync u_core_sync (
     .clk(clk),
@@ -143,6 +145,15 @@ module hn_wdb #(
   assign core_reset = test_mode ? ~rst_n : core_main;
   assign reg_reset_early = test_mode ? ~aresetn : ~reg_sync;
   assign reg_reset = test_mode ? ~aresetn : reg_main;
+
+  // the register slave must know of a core reset from the aclk edge that
+  // first samples rst_n low, two edges before the synchronizer tells it, or a
+  // register write that it takes then lands on a reset edge and is lost
+  always_ff @(posedge clk) begin
+    core_reset_seen <= ~rst_n;
+  end
+
+  assign core_reset_coming = ~rst_n | core_reset_seen;
 
   assign scan_out = '0;
 
@@ -564,9 +575,10 @@ module hn_wdb #(
 
   wdb_axil u_axil (
     .aclk(aclk),
+    .rst_pin(~aresetn),
     .rst_early(reg_reset_early),
     .rst(reg_reset),
-    .core_in_reset(core_resets),
+    .core_in_reset(core_reset_coming | core_resets),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),

@@ -1,5 +1,6 @@
 module wdb_axil (
   input  logic        aclk,
+  input  logic        rst_pin,
   input  logic        rst_early,
   input  logic        rst,
   input  logic        core_in_reset,
@@ -41,6 +42,8 @@ module wdb_axil (
   logic        write_fire;
   logic        read_ready_next;
   logic        read_fire;
+  logic        write_response;
+  logic        read_response;
 
   // responses are decoded from the addresses sampled when ready rises, which
   // AXI holds until the transfer, to keep the decoders off the input paths
@@ -50,7 +53,7 @@ module wdb_axil (
   end
 
   // write channels
-  assign write_ready_next = ~rst_early & ~core_in_reset & s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~s_axi_bvalid;
+  assign write_ready_next = ~rst_early & ~core_in_reset & s_axi_awvalid & s_axi_wvalid & ~s_axi_awready & ~write_response;
 
   assign write_fire = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
 
@@ -59,13 +62,18 @@ module wdb_axil (
     s_axi_wready <= write_ready_next;
   end
 
+  // the reset pin itself clears a pending response at the first edge that
+  // samples it low and masks the valid before that edge, because AXI wants
+  // BVALID and RVALID low during reset and the synchronizer acts two edges late
   always_ff @(posedge aclk) begin
-    if (rst_early) begin
-      s_axi_bvalid <= 1'b0;
+    if (rst_pin | rst_early) begin
+      write_response <= 1'b0;
     end else begin
-      s_axi_bvalid <= write_fire | (s_axi_bvalid & ~s_axi_bready);
+      write_response <= write_fire | (write_response & ~s_axi_bready);
     end
   end
+
+  assign s_axi_bvalid = write_response & ~rst_pin;
 
   always_ff @(posedge aclk) begin
     if (rst) begin
@@ -93,7 +101,7 @@ module wdb_axil (
   end
 
   // read channels
-  assign read_ready_next = ~rst_early & ~core_in_reset & s_axi_arvalid & ~s_axi_arready & ~s_axi_rvalid;
+  assign read_ready_next = ~rst_early & ~core_in_reset & s_axi_arvalid & ~s_axi_arready & ~read_response;
 
   assign read_fire = s_axi_arready & s_axi_arvalid;
 
@@ -102,12 +110,14 @@ module wdb_axil (
   end
 
   always_ff @(posedge aclk) begin
-    if (rst_early) begin
-      s_axi_rvalid <= 1'b0;
+    if (rst_pin | rst_early) begin
+      read_response <= 1'b0;
     end else begin
-      s_axi_rvalid <= read_fire | (s_axi_rvalid & ~s_axi_rready);
+      read_response <= read_fire | (read_response & ~s_axi_rready);
     end
   end
+
+  assign s_axi_rvalid = read_response & ~rst_pin;
 
   always_ff @(posedge aclk) begin
     if (rst) begin

@@ -45,7 +45,7 @@ module wdb_req_in (
   logic [1:0][REQ_W-1:0] request;
   logic [1:0]            ready;
   logic [1:0]            capture_enable;
-  logic [1:0][7:0]       ready_table;
+  logic [1:0][15:0]      ready_table;
   logic [1:0]            ready_next;
 
   assign valid_in = {rxreq1_valid, rxreq0_valid};
@@ -103,32 +103,71 @@ module wdb_req_in (
     assign request_attr[port] = {6'b001110, full, addr[5:0], size, ns, memattr, qos};
   end
 
-  // next ready, with the port inputs as late selects of precomputed terms
-  for (genvar port = 0; port < 2; port++) begin : g_ready
-    for (genvar pattern = 0; pattern < 8; pattern++) begin : g_pattern
-      logic       taken0;
-      logic       taken1;
+  // next ready, with the port inputs as late selects of precomputed terms.
+  // Both ports are ready while two entries are spare. With one spare, it is
+  // offered to the favoured port, and the favour passes to the other port
+  // when the favoured one takes a request or stays idle while the other
+  // waits, so neither port can keep the last entry from the other.
+  logic       favour;
+  logic [3:0] favour_table;
+  logic       favour_next;
+
+  for (genvar pattern = 0; pattern < 16; pattern++) begin : g_ready
+    logic       valid0;
+    logic       valid1;
+    logic       taken0;
+    logic       taken1;
+    logic [1:0] room;
+    logic       two_spare;
+    logic       one_spare;
+    logic       favour_pass;
+    logic       favour_after;
+
+    assign valid0 = (pattern / 8) % 2 == 1;
+    assign valid1 = (pattern / 4) % 2 == 1;
+    assign taken0 = valid0 & ready[0];
+    assign taken1 = valid1 & ready[1];
+
+    for (genvar port = 0; port < 2; port++) begin : g_room
       logic [2:0] queued;
       logic [2:0] own;
-      logic [5:0] needed;
 
-      assign taken0 = ((pattern / 4) % 2 == 1) & ready[0];
-      assign taken1 = ((pattern / 2) % 2 == 1) & ready[1];
-      assign queued = (pattern % 2 == 1) ? rsp_count_pop[port] : rsp_count_stay[port];
+      assign queued = ((pattern / (2 - port)) % 2 == 1) ? rsp_count_pop[port] : rsp_count_stay[port];
       assign own = port == 0 ? 3'(taken0) : 3'(taken1);
-      assign needed = 6'(port + 1) + 6'(taken0) + 6'(taken1);
-      assign ready_table[port][pattern] = req_enable_next & (free_count_next >= needed) & (queued + own <= 3'd3);
+      assign room[port] = req_enable_next & (queued + own <= 3'd3);
+    end
+
+    assign two_spare = free_count_next >= 6'd2 + 6'(taken0) + 6'(taken1);
+    assign one_spare = free_count_next >= 6'd1 + 6'(taken0) + 6'(taken1);
+
+    assign favour_pass = favour ? (taken1 | (~valid1 & valid0)) : (taken0 | (~valid0 & valid1));
+    assign favour_after = favour ^ favour_pass;
+
+    assign ready_table[0][pattern] = room[0] & (two_spare | (one_spare & (~favour_after | ~room[1])));
+    assign ready_table[1][pattern] = room[1] & (two_spare | (one_spare & (favour_after | ~room[0])));
+
+    if (pattern % 4 == 0) begin : g_favour
+      assign favour_table[pattern / 4] = favour_after;
     end
   end
 
-  assign ready_next[0] = ready_table[0][{rxreq0_valid, rxreq1_valid, txrsp0_ready}];
-  assign ready_next[1] = ready_table[1][{rxreq0_valid, rxreq1_valid, txrsp1_ready}];
+  assign ready_next[0] = ready_table[0][{rxreq0_valid, rxreq1_valid, txrsp0_ready, txrsp1_ready}];
+  assign ready_next[1] = ready_table[1][{rxreq0_valid, rxreq1_valid, txrsp0_ready, txrsp1_ready}];
+  assign favour_next = favour_table[{rxreq0_valid, rxreq1_valid}];
 
   always_ff @(posedge clk) begin
     if (rst_early) begin
       ready <= '0;
     end else begin
       ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      favour <= 1'b0;
+    end else begin
+      favour <= favour_next;
     end
   end
 
