@@ -108,3 +108,9 @@ set_false_path -hold -from [get_ports rst_n]
 # while it is low
 set_max_delay 500 -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
+
+# on the way out through those gates, a fall of aresetn at an aclk edge must
+# reach the master before the next edge, like any output of the slave: this
+# bound less the output delay leaves the cycle less uncertainty
+set_max_delay [expr {2 * $::clock_period - 33}] -ignore_clock_latency -from [get_ports aresetn] \
+  -to [get_ports {s_axi_bvalid s_axi_rvalid}]

@@ -13,8 +13,11 @@ Clocks
 
 ``clk`` runs at 900 MHz (1,111 ps). ``aclk`` is ``clk`` divided by two
 outside the block, delivered at its own pin with its rising edges on every
-second rising edge of ``clk``. The two are timed as one synchronous pair,
-so the divider must keep that phase at the block's pins. Inside the block
+second rising edge of ``clk``. The two are timed as one synchronous pair.
+The divider may deliver ``aclk`` up to 50 ps early or late against ``clk``
+at the block's pins, at every corner, and the functional constraints add
+that offset to the uncertainty of every path between the two clocks, so
+sign-off holds the block to it. Inside the block
 the ``aclk`` tree is delayed at its root to match the mean insertion delay
 of the ``clk`` tree. In scan shift both clocks come from the tester at
 100 MHz.
@@ -34,9 +37,11 @@ Port timing
 -----------
 
 The block is built against these budgets, counted from the mean clock
-arrival at its registers. Every output comes straight from a register and
-every input reaches its first register through little logic, so the
-neighbours may use the rest of the cycle.
+arrival at its registers. Every output but ``s_axi_bvalid`` and
+``s_axi_rvalid`` comes straight from a register, and every input reaches
+its first register through little logic, so the neighbours may use the
+rest of the cycle. Those two valids each pass through one gate that holds
+them low while ``aresetn`` is low.
 
 =============================== ================= ==============
 Ports                           Outside the block Clock
@@ -123,7 +128,11 @@ Chain 15 holds the 86 ``aclk`` flops and chains 0 to 14 the ``clk`` flops,
 578 or 579 each. In the ECO revision the three new flops lengthen chain 0
 to 580 flops and chain 4 to 580 (runs 18 and 19). ASAP7's scan flop has only an
 inverted output, so data inverts at every cell of a chain. Shift holds
-``scan_en`` and ``test_mode`` high.
+``scan_en`` and ``test_mode`` high. With ``test_mode`` high the reset pins
+reset the registers directly, so the tester drives ``rst_n`` and
+``aresetn`` like every other pin, with 4,000 ps of each 10,000 ps cycle
+outside the block: each changes after the clock edge and is stable
+6,000 ps before the next one, in shift and capture cycles alike.
 
 Spare cells and metal-only changes
 ----------------------------------

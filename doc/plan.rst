@@ -158,7 +158,10 @@ Clocks and resets
 uncertainty and 5% on-chip variation. ``aclk`` is the register clock at
 2,222 ps, divided from ``clk`` outside the block with its rising edges on
 every second rising edge of ``clk``. Both are timed as one synchronous
-pair, so paths between them need no synchronizer. A register write
+pair, so paths between them need no synchronizer. The divider outside
+may deliver ``aclk`` up to 50 ps early or late against ``clk`` at the
+pins, so the functional constraints add 50 ps to the setup and hold
+uncertainty of every path between the two clocks. A register write
 crosses as a strobe one ``aclk`` cycle long, which ``clk`` sees at two
 edges; the core takes the first edge only, and the slave never gives two
 strobes in consecutive ``aclk`` cycles. The ``aclk`` tree is delayed at
@@ -180,7 +183,20 @@ no asynchronous reset. The early reset forces the port handshakes low one
 cycle before the state they guard is reset, and lets them rise in the
 first cycle after that state leaves reset, which is what the interface
 document states cycle by cycle. In ``test_mode`` the reset pins drive both
-signals directly, so the tester controls reset during capture.
+signals directly, so the tester controls reset during capture, and the
+shift constraints time both pins as tester inputs.
+
+Two paths take a reset pin past its synchronizer, because the register
+slave must act before the synchronizer can tell it. ``aresetn`` clears the
+two response registers at the first edge that samples it low and gates
+``s_axi_bvalid`` and ``s_axi_rvalid`` low while it is low, since AXI wants
+both valids low during reset. ``rst_n``, directly and through one
+``clk`` register (``core_reset_seen``), holds the slave's address readies
+low from the first ``clk`` edge that samples it low, so that no register
+write is taken in time to land on a core reset edge. A register that
+samples a pin as it falls can go metastable. The response registers'
+outputs are gated by the pin meanwhile, and a ready register has the rest
+of its ``aclk`` cycle to settle before the master samples it.
 
 ``mc_link_active`` is the inverted early reset, registered in ``hn_wdb`` on
 the free-running clock. It therefore rises with the port readies, in the
@@ -263,9 +279,10 @@ macro read data to register     about 790  1,111 - 33 - 240 derated clock to out
 Every mesh input therefore reaches its capture register through at most
 one gate, and every output comes straight from a register, each placed
 within 20 um of its pin. The exception is the REQ ``ready`` register,
-whose next value selects among eight precomputed terms by both REQ valids
-and the RSP ``ready`` (up to three mux levels), which the 628 ps budget
-allows. Port budgets count from the mean clock arrival
+whose next value selects among sixteen precomputed terms by both REQ
+valids and both RSP ``ready`` inputs (up to four mux levels), which the
+628 ps budget allows, and ``s_axi_bvalid`` and ``s_axi_rvalid``, which
+pass through one gate with ``aresetn``. Port budgets count from the mean clock arrival
 at the registers, so the port registers must stay within 55 ps (5% of the
 period) of that mean after clock tree synthesis.
 

@@ -396,7 +396,10 @@ def check_scan(block, settings, report):
     for port in async_ports:
         bterm = block.findBTerm(port)
         if bterm and bterm.getNet():
-            first_stages.update(inst.getName() for inst in fanout_through_buffers(bterm.getNet(), "D"))
+            for inst in fanout_through_buffers(bterm.getNet(), "D"):
+                # a register that samples the pin for logic of its own is no synchronizer
+                if fanout_through_buffers(inst.findITerm("QN").getNet(), "D"):
+                    first_stages.add(inst.getName())
 
     chains, broken = scan_chains(block, count)
     seen = {inst.getName() for chain in chains.values() for inst in chain}

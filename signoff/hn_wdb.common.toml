@@ -42,6 +42,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the floorplan swaps every flop for its scan twin and joins the synthesised clock gates to scan_en; the chains are stitched after global placement"
 
+# the two resets also reach a few registers of the register slave past their
+# synchronizers, which must act at the first edge that samples the pin low
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core_reset_seen*", "s_axi_awready*", "s_axi_wready*", "s_axi_arready*"]
+modes = ["func"]
+reason = "rst_n, asserted asynchronously, holds the register slave's address readies low from the first clk edge that samples it low, directly and through core_reset_seen; a register that samples the pin as it falls can go metastable, and it has the rest of its cycle to settle before any load samples it, (Hematite-WDB implementation plan, Clocks and resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["aresetn"]
+to = ["u_axil.write_response*", "u_axil.read_response*"]
+modes = ["func"]
+reason = "aresetn, asserted asynchronously, clears the two response registers at the first aclk edge that samples it low, and the pin itself gates bvalid and rvalid low meanwhile, so a register that goes metastable as the pin falls is never seen at the port; at the release both registers hold 0 and stay at 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

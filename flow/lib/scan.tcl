@@ -123,6 +123,8 @@ proc synchronizer_pairs {ports} {
   foreach port $ports {
     foreach first [flops_fed_by [port_net $port]] {
       set second [flops_fed_by [[$first findITerm QN] getNet]]
+      # a register that samples the pin for logic of its own is no synchronizer
+      if {[llength $second] == 0} continue
       if {[llength $second] != 1} { error "[$first getName]: expected one second stage, found [llength $second]" }
       dict set pairs [$first getName] [lindex $second 0]
     }
