@@ -12,27 +12,26 @@
 // them), and the stage joins the registers' clock, scan input and scan
 // enable.
 module credit_reserve_spare_cone (
-  input  _18744_,  // core reset
-  input  _22263_,  // ~(write take & CTRL word)
+  input  _21330_,  // core reset
+  input  _23038_,  // write take & CTRL word
   // three write fields come straight from their registers' QN, ahead of the
   // base's hold buffers, and the ECO stage's hold repair pads them again
-  input  _04651_,  // ~write_bytes[0]
-  input  _04644_,  // ~write_data[4]
-  input  _04643_,  // ~write_data[5]
-  input  _22308_,  // write_data[4], behind its hold buffer
-  input  _22306_,  // write_data[5], behind its hold buffer
-  input  _22343_,  // ~ERR_STATUS write
+  input  _06480_,  // ~write_bytes[0]
+  input  _06473_,  // ~write_data[4]
+  input  _06472_,  // ~write_data[5]
+  input  _22462_,  // write_data[4], behind its hold buffer
+  input  _22460_,  // write_data[5], behind its hold buffer
+  input  _22497_,  // ~ERR_STATUS write
   // the DAT counters and their returned-credit registers, each its QN (~bit)
-  input  _00453_, input _00454_, input _00455_, input _00410_,  // ~dat0_credits[0..3]
-  input  _03807_,  // ~returned[1], a DAT0 credit came back
-  input  _00450_, input _00451_, input _00452_, input _00411_,  // ~dat1_credits[0..3]
-  input  _00409_,  // ~returned[2], a DAT1 credit came back
-  input  _00176_,  // ~read_word[0]
-  input  _23773_,  // read_word[5:1] == 0
-  input  _23768_,  // ~(read_word[5:1] == 1)
-  input  _23744_,  // ~read transfer
-  input  _23893_,  // read data bit 4, as s_axi_rdata[4] takes it
-  input  _23885_,  // read data bit 5, as s_axi_rdata[5] takes it
+  input  _00436_, input _00437_, input _00438_, input _00425_,  // ~dat0_credits[0..3]
+  input  _03813_,  // ~returned[1], a DAT0 credit came back
+  input  _00433_, input _00434_, input _00435_, input _00426_,  // ~dat1_credits[0..3]
+  input  _00424_,  // ~returned[2], a DAT1 credit came back
+  input  _00180_, input _00178_, input _03149_, input _00175_, input _00176_, input _00177_,  // ~read_word[0..5]
+  input  _23808_,  // read transfer
+  input  _23817_,  // ~register-slave reset
+  input  _09853_,  // next s_axi_rdata[4]
+  input  _09852_,  // next s_axi_rdata[5]
   output dat0_kept_low,   // the DAT0 count without a pick is below the reserve
   output dat1_kept_low,   // the DAT1 count without a pick is below the reserve
   output dat0_taken_low,  // the DAT0 count with a pick is below the reserve
@@ -46,19 +45,21 @@ module credit_reserve_spare_cone (
   wire reserve_next_0, reserve_next_1, reserve_next_0_n, reserve_next_1_n;
   wire reserve_0_n, reserve_1_n, status_4_n;
   wire status_clear_4, status_keep_4_n, reserve_zero_data, reserve_zero_n, status_4_next;
-  wire ctrl_word_n, ctrl_read, ctrl_read_reserve_0_n, rdata_4_keep_n, status_sel_4_n;
-  wire ctrl_read_reserve_1;
+  wire write_ctrl_n, read_high_23, read_high_45, read_high_zero, read_low_0, read_low_3;
+  wire ctrl_word, ctrl_read, status_word, status_read, status_live_n, status_4_read;
+  wire rdata_4_keep, rdata_4_next_n, ctrl_live_n, ctrl_read_reserve_1;
 
   // CREDIT_RESERVE, ahead of its register: each mux gives the next value
   // (a write of 0 keeps the register), reset gives 1 (bit 0) and 0 (bit 1)
-  NOR2x1_ASAP7_75t_L eco_reserve_write (.A(_22263_), .B(_04651_), .Y(reserve_write));
-  OAI21x1_ASAP7_75t_L eco_reserve_keep (.A1(_22308_), .A2(_22306_), .B(reserve_write), .Y(reserve_keep));
+  INVx2_ASAP7_75t_L eco_write_ctrl_n (.A(_23038_), .Y(write_ctrl_n));
+  NOR2x1_ASAP7_75t_L eco_reserve_write (.A(write_ctrl_n), .B(_06480_), .Y(reserve_write));
+  OAI21x1_ASAP7_75t_L eco_reserve_keep (.A1(_22462_), .A2(_22460_), .B(reserve_write), .Y(reserve_keep));
   INVx2_ASAP7_75t_L eco_reserve_load (.A(reserve_keep), .Y(reserve_load));
-  AOI22x1_ASAP7_75t_L eco_reserve_mux_0 (.A1(reserve_load), .A2(_04644_), .B1(reserve_keep), .B2(reserve_0_n), .Y(reserve_mux_0));
-  NOR2x1_ASAP7_75t_L eco_reserve_next_0_n (.A(_18744_), .B(reserve_mux_0), .Y(reserve_next_0_n));
+  AOI22x1_ASAP7_75t_L eco_reserve_mux_0 (.A1(reserve_load), .A2(_06473_), .B1(reserve_keep), .B2(reserve_0_n), .Y(reserve_mux_0));
+  NOR2x1_ASAP7_75t_L eco_reserve_next_0_n (.A(_21330_), .B(reserve_mux_0), .Y(reserve_next_0_n));
   INVx2_ASAP7_75t_L eco_reserve_next_0 (.A(reserve_next_0_n), .Y(reserve_next_0));
-  AOI22x1_ASAP7_75t_L eco_reserve_mux_1 (.A1(reserve_load), .A2(_04643_), .B1(reserve_keep), .B2(reserve_1_n), .Y(reserve_mux_1));
-  INVx2_ASAP7_75t_L eco_reserve_reset_n (.A(_18744_), .Y(reserve_reset_n));
+  AOI22x1_ASAP7_75t_L eco_reserve_mux_1 (.A1(reserve_load), .A2(_06472_), .B1(reserve_keep), .B2(reserve_1_n), .Y(reserve_mux_1));
+  INVx2_ASAP7_75t_L eco_reserve_reset_n (.A(_21330_), .Y(reserve_reset_n));
   NAND2x1_ASAP7_75t_L eco_reserve_next_1_n (.A(reserve_mux_1), .B(reserve_reset_n), .Y(reserve_next_1_n));
   INVx2_ASAP7_75t_L eco_reserve_next_1 (.A(reserve_next_1_n), .Y(reserve_next_1));
   SDFHx1_ASAP7_75t_L \u_csr.credit_reserve[0]$_DFF_P_ (.D(reserve_next_0), .QN(reserve_0_n));
@@ -93,12 +94,12 @@ module credit_reserve_spare_cone (
   // pins, so each goes through a spare buffer: without them run 43a's
   // route left DAT1's z_n at 354 ps of slew and the c1 register's base pins
   // at 323 ps, over the 320 ps limit
-  NAND2x1_ASAP7_75t_L eco_dat0_z_n (.A(_00453_), .B(_03807_), .Y(dat0_z_n_d));
+  NAND2x1_ASAP7_75t_L eco_dat0_z_n (.A(_00436_), .B(_03813_), .Y(dat0_z_n_d));
   BUFx2_ASAP7_75t_L eco_dat0_z_n_buf (.A(dat0_z_n_d), .Y(dat0_z_n));
   INVx2_ASAP7_75t_L eco_dat0_z (.A(dat0_z_n), .Y(dat0_z));
-  NOR2x1_ASAP7_75t_L eco_dat0_t (.A(_00453_), .B(_03807_), .Y(dat0_t));
-  NAND2x1_ASAP7_75t_L eco_dat0_h_n (.A(_00455_), .B(_00410_), .Y(dat0_h_n));
-  BUFx2_ASAP7_75t_L eco_dat0_c1_buf (.A(_00454_), .Y(dat0_c1_reg));
+  NOR2x1_ASAP7_75t_L eco_dat0_t (.A(_00436_), .B(_03813_), .Y(dat0_t));
+  NAND2x1_ASAP7_75t_L eco_dat0_h_n (.A(_00438_), .B(_00425_), .Y(dat0_h_n));
+  BUFx2_ASAP7_75t_L eco_dat0_c1_buf (.A(_00437_), .Y(dat0_c1_reg));
   INVx2_ASAP7_75t_L eco_dat0_c1 (.A(dat0_c1_reg), .Y(dat0_c1));
   OR2x2_ASAP7_75t_L eco_dat0_g0_n (.A(dat0_h_n), .B(dat0_c1), .Y(dat0_g0_n));
   OR2x2_ASAP7_75t_L eco_dat0_g1_n (.A(dat0_h_n), .B(dat0_c1_reg), .Y(dat0_g1_n));
@@ -118,12 +119,12 @@ module credit_reserve_spare_cone (
   OAI22x1_ASAP7_75t_L eco_dat0_taken_low (.A1(reserve_next_1), .A2(dat0_taken_lo_n), .B1(reserve_next_1_n), .B2(dat0_taken_hi_n), .Y(dat0_taken_low));
 
   // DAT1, the same
-  NAND2x1_ASAP7_75t_L eco_dat1_z_n (.A(_00450_), .B(_00409_), .Y(dat1_z_n_d));
+  NAND2x1_ASAP7_75t_L eco_dat1_z_n (.A(_00433_), .B(_00424_), .Y(dat1_z_n_d));
   BUFx2_ASAP7_75t_L eco_dat1_z_n_buf (.A(dat1_z_n_d), .Y(dat1_z_n));
   INVx2_ASAP7_75t_L eco_dat1_z (.A(dat1_z_n), .Y(dat1_z));
-  NOR2x1_ASAP7_75t_L eco_dat1_t (.A(_00450_), .B(_00409_), .Y(dat1_t));
-  NAND2x1_ASAP7_75t_L eco_dat1_h_n (.A(_00452_), .B(_00411_), .Y(dat1_h_n));
-  BUFx2_ASAP7_75t_L eco_dat1_c1_buf (.A(_00451_), .Y(dat1_c1_reg));
+  NOR2x1_ASAP7_75t_L eco_dat1_t (.A(_00433_), .B(_00424_), .Y(dat1_t));
+  NAND2x1_ASAP7_75t_L eco_dat1_h_n (.A(_00435_), .B(_00426_), .Y(dat1_h_n));
+  BUFx2_ASAP7_75t_L eco_dat1_c1_buf (.A(_00434_), .Y(dat1_c1_reg));
   INVx2_ASAP7_75t_L eco_dat1_c1 (.A(dat1_c1_reg), .Y(dat1_c1));
   OR2x2_ASAP7_75t_L eco_dat1_g0_n (.A(dat1_h_n), .B(dat1_c1), .Y(dat1_g0_n));
   OR2x2_ASAP7_75t_L eco_dat1_g1_n (.A(dat1_h_n), .B(dat1_c1_reg), .Y(dat1_g1_n));
@@ -142,21 +143,31 @@ module credit_reserve_spare_cone (
   OAI22x1_ASAP7_75t_L eco_dat1_taken_low (.A1(reserve_next_1), .A2(dat1_taken_lo_n), .B1(reserve_next_1_n), .B2(dat1_taken_hi_n), .Y(dat1_taken_low));
 
   // ERR_STATUS.BAD_RESERVE, set by a write of 0 and cleared by a write of 1
-  NOR2x1_ASAP7_75t_L eco_status_clear_4 (.A(_22343_), .B(_04644_), .Y(status_clear_4));
+  NOR2x1_ASAP7_75t_L eco_status_clear_4 (.A(_22497_), .B(_06473_), .Y(status_clear_4));
   OR2x2_ASAP7_75t_L eco_status_keep_4 (.A(status_4_n), .B(status_clear_4), .Y(status_keep_4_n));
-  AND2x2_ASAP7_75t_L eco_reserve_zero_data (.A(_04644_), .B(_04643_), .Y(reserve_zero_data));
+  AND2x2_ASAP7_75t_L eco_reserve_zero_data (.A(_06473_), .B(_06472_), .Y(reserve_zero_data));
   NAND2x1_ASAP7_75t_L eco_reserve_zero (.A(reserve_write), .B(reserve_zero_data), .Y(reserve_zero_n));
-  AOI21x1_ASAP7_75t_L eco_status_4_next (.A1(reserve_zero_n), .A2(status_keep_4_n), .B(_18744_), .Y(status_4_next));
+  AOI21x1_ASAP7_75t_L eco_status_4_next (.A1(reserve_zero_n), .A2(status_keep_4_n), .B(_21330_), .Y(status_4_next));
   SDFHx1_ASAP7_75t_L \u_csr.err_status[4]$_SDFF_PP0_ (.D(status_4_next), .QN(status_4_n));
 
-  // read data: CTRL[5:4] and ERR_STATUS[4] in place of their constants
-  NAND2x1_ASAP7_75t_L eco_ctrl_word (.A(_23773_), .B(_00176_), .Y(ctrl_word_n));
-  NOR2x1_ASAP7_75t_L eco_ctrl_read (.A(_23744_), .B(ctrl_word_n), .Y(ctrl_read));
-  NAND2x1_ASAP7_75t_L eco_ctrl_read_4 (.A(ctrl_read), .B(reserve_0_n), .Y(ctrl_read_reserve_0_n));
-  NAND2x1_ASAP7_75t_L eco_rdata_4_keep (.A(_23893_), .B(ctrl_read_reserve_0_n), .Y(rdata_4_keep_n));
-  OR2x2_ASAP7_75t_L eco_status_sel_4 (.A(_00176_), .B(status_4_n), .Y(status_sel_4_n));
-  OAI21x1_ASAP7_75t_L eco_rdata_4 (.A1(_23768_), .A2(status_sel_4_n), .B(rdata_4_keep_n), .Y(rdata_4_next));
-  NOR2x1_ASAP7_75t_L eco_ctrl_read_5 (.A(ctrl_word_n), .B(reserve_1_n), .Y(ctrl_read_reserve_1));
-  OR2x2_ASAP7_75t_L eco_rdata_5 (.A(_23885_), .B(ctrl_read_reserve_1), .Y(rdata_5_next));
+  // read data: at a read of CTRL bits 5 and 4 give the field, and at a read
+  // of ERR_STATUS bit 4 gives BAD_RESERVE, where the base reads 2'b01 and 0
+  AND2x2_ASAP7_75t_L eco_read_high_23 (.A(_03149_), .B(_00175_), .Y(read_high_23));
+  AND2x2_ASAP7_75t_L eco_read_high_45 (.A(_00176_), .B(_00177_), .Y(read_high_45));
+  AND2x2_ASAP7_75t_L eco_read_high_zero (.A(read_high_23), .B(read_high_45), .Y(read_high_zero));
+  AND2x2_ASAP7_75t_L eco_read_low_0 (.A(_00180_), .B(_00178_), .Y(read_low_0));
+  NOR2x1_ASAP7_75t_L eco_read_low_3 (.A(_00180_), .B(_00178_), .Y(read_low_3));
+  AND2x2_ASAP7_75t_L eco_ctrl_word (.A(read_high_zero), .B(read_low_0), .Y(ctrl_word));
+  AND2x2_ASAP7_75t_L eco_ctrl_read (.A(ctrl_word), .B(_23808_), .Y(ctrl_read));
+  AND2x2_ASAP7_75t_L eco_status_word (.A(read_high_zero), .B(read_low_3), .Y(status_word));
+  AND2x2_ASAP7_75t_L eco_status_read (.A(status_word), .B(_23808_), .Y(status_read));
+  NAND2x1_ASAP7_75t_L eco_status_live (.A(status_read), .B(_23817_), .Y(status_live_n));
+  NOR2x1_ASAP7_75t_L eco_status_4_read (.A(status_live_n), .B(status_4_n), .Y(status_4_read));
+  NAND2x1_ASAP7_75t_L eco_rdata_4_keep (.A(ctrl_read), .B(reserve_0_n), .Y(rdata_4_keep));
+  AOI21x1_ASAP7_75t_L eco_rdata_4_n (.A1(_09853_), .A2(rdata_4_keep), .B(status_4_read), .Y(rdata_4_next_n));
+  INVx2_ASAP7_75t_L eco_rdata_4 (.A(rdata_4_next_n), .Y(rdata_4_next));
+  NAND2x1_ASAP7_75t_L eco_ctrl_live (.A(ctrl_read), .B(_23817_), .Y(ctrl_live_n));
+  NOR2x1_ASAP7_75t_L eco_ctrl_read_5 (.A(ctrl_live_n), .B(reserve_1_n), .Y(ctrl_read_reserve_1));
+  OR2x2_ASAP7_75t_L eco_rdata_5 (.A(_09852_), .B(ctrl_read_reserve_1), .Y(rdata_5_next));
 
 endmodule

@@ -297,51 +297,55 @@ proc eco_edit::apply {cone_file} {
   # driver of every base net that the edit names, as the synthesized netlist
   # has it; the layout keeps these names on the driver's side of its buffers
   set drivers {
-    _18744_ _69051_/Y
-    _22263_ _73762_/Y
-    _04651_ {cfg_write_bytes[0]$_DFF_P_/QN}
-    _04644_ {cfg_write_data[4]$_DFF_P_/QN}
-    _04643_ {cfg_write_data[5]$_DFF_P_/QN}
-    _22308_ _73811_/Y
-    _22306_ _73808_/Y
-    _22343_ _73862_/Y
-    _11585_ _55094_/Y
-    _11584_ _55090_/Y
-    _11583_ _55081_/Y
-    _11633_ _56080_/Y
-    _11588_ _55119_/Y
-    _11587_ _55114_/Y
-    _11586_ _55109_/Y
-    _11632_ _56070_/Y
-    _11591_ _55149_/Y
-    _11590_ _55144_/Y
-    _11589_ _55135_/Y
-    _11631_ _56063_/Y
-    _11630_ _56058_/Y
-    _00453_ {dat0_credits[0]$_SDFF_PP0_/QN}
-    _00454_ {dat0_credits[1]$_SDFF_PP0_/QN}
-    _00455_ {dat0_credits[2]$_SDFF_PP0_/QN}
-    _00410_ {dat0_credits[3]$_SDFF_PP0_/QN}
-    _03807_ {u_credits.returned[1]$_DFF_P_/QN}
-    _00450_ {dat1_credits[0]$_SDFF_PP0_/QN}
-    _00451_ {dat1_credits[1]$_SDFF_PP0_/QN}
-    _00452_ {dat1_credits[2]$_SDFF_PP0_/QN}
-    _00411_ {dat1_credits[3]$_SDFF_PP0_/QN}
-    _00409_ {u_credits.returned[2]$_DFF_P_/QN}
-    _00176_ {cfg_read_word[0]$_DFF_P_/QN}
-    _23773_ _41991_/Y
-    _23768_ _41985_/Y
-    _23744_ _41958_/Y
-    _23893_ _42133_/Y
-    _23885_ _42124_/Y
+    _21330_ _71964_/Y
+    _06480_ {cfg_write_bytes[0]$_DFF_P_/QN}
+    _06473_ {cfg_write_data[4]$_DFF_P_/QN}
+    _06472_ {cfg_write_data[5]$_DFF_P_/QN}
+    _22462_ _41160_/Y
+    _22460_ _41157_/Y
+    _22497_ _41211_/Y
+    _11612_ _55181_/Y
+    _11611_ _55178_/Y
+    _11610_ _55171_/Y
+    _11627_ _55914_/Y
+    _11615_ _55202_/Y
+    _11614_ _55198_/Y
+    _11613_ _55195_/Y
+    _11626_ _55902_/Y
+    _11618_ _55221_/Y
+    _11617_ _55214_/Y
+    _11616_ _55209_/Y
+    _11625_ _55895_/Y
+    _11624_ _55887_/Y
+    _00436_ {dat0_credits[0]$_SDFF_PP0_/QN}
+    _00437_ {dat0_credits[1]$_SDFF_PP0_/QN}
+    _00438_ {dat0_credits[2]$_SDFF_PP0_/QN}
+    _00425_ {dat0_credits[3]$_SDFF_PP0_/QN}
+    _03813_ {u_credits.returned[1]$_DFF_P_/QN}
+    _00433_ {dat1_credits[0]$_SDFF_PP0_/QN}
+    _00434_ {dat1_credits[1]$_SDFF_PP0_/QN}
+    _00435_ {dat1_credits[2]$_SDFF_PP0_/QN}
+    _00426_ {dat1_credits[3]$_SDFF_PP0_/QN}
+    _00424_ {u_credits.returned[2]$_DFF_P_/QN}
+    _00180_ {cfg_read_word[0]$_DFF_P_/QN}
+    _00178_ {cfg_read_word[1]$_DFF_P_/QN}
+    _03149_ {cfg_read_word[2]$_DFF_P_/QN}
+    _00175_ {cfg_read_word[3]$_DFF_P_/QN}
+    _00176_ {cfg_read_word[4]$_DFF_P_/QN}
+    _00177_ {cfg_read_word[5]$_DFF_P_/QN}
+    _23038_ _41756_/Y
+    _23808_ _42714_/Y
+    _23817_ _42723_/Y
+    _09853_ _42900_/Y
+    _09852_ _42891_/Y
   }
 
-  # each cone output takes over every load of a net of the base: the D pin
-  # of credit_term and the read-data terms of s_axi_rdata[4] and [5]
+  # each cone output takes over every load of a net of the base: the D pins
+  # of credit_term, s_axi_rdata[4] and s_axi_rdata[5]
   set takeovers {
-    credit_term_next _11630_
-    rdata_4_next _23893_
-    rdata_5_next _23885_
+    credit_term_next _11624_
+    rdata_4_next _09853_
+    rdata_5_next _09852_
   }
   if {[info exists ::eco_takeovers]} { set takeovers $::eco_takeovers }
   # each of these outputs takes over the listed input pins instead, each

@@ -20,18 +20,21 @@ set eco_spares 1
 # DAT links' "below the reserve" terms, and each takes the pins of the DAT
 # "count is zero" terms that it replaces. The REQ terms stay.
 set eco_takeovers {
-  rdata_4_next _23893_
-  rdata_5_next _23885_
+  rdata_4_next _09853_
+  rdata_5_next _09852_
 }
 # the reserve arrives late from the write path (ahead of its register), so
 # the cells behind the write fields and reset, down to the new terms, take
 # the nearest spares first; the terms' early inputs come from registers
-set eco_bind_first {_22263_ _04651_ _22308_ _22306_ _04644_ _04643_ _18744_}
+set eco_bind_first {_23038_ _06480_ _22462_ _22460_ _06473_ _06472_ _21330_}
+# the base builds each DAT "count is zero" term as one AND half of an AND-OR
+# gate, so a new term takes every pin of that half: a half whose pins all
+# carry the term gives the term itself
 set eco_pin_takeovers {
-  dat0_kept_low {_56049_/C _34978_}
-  dat1_kept_low {_56049_/D _34979_}
-  dat1_taken_low {_56057_/B _34982_}
-  dat0_taken_low {_56056_/B1 _34985_ _56056_/B2 _34986_}
+  dat0_kept_low {_55883_/B1 _34832_ _55883_/B2 _00436_ _55883_/B3 _03813_}
+  dat1_kept_low {_55883_/A1 _00426_ _55883_/A2 _00435_ _55883_/A3 _34499_}
+  dat0_taken_low {_55882_/A1 _34832_ _55882_/A2 _34833_}
+  dat1_taken_low {_55882_/C _34837_}
 }
 source flow/hn_wdb/eco_function.tcl
 
