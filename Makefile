@@ -43,7 +43,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_64x64.lef
 
-.PHONY: metal-layout metal-cells metal-signoff metal-signoff-run base-digest pick-loop path-classes level-signoff grade-early eco-rtl eco-source eco-synth eco-layout eco-cells eco-signoff eco-signoff-run eco-front-end eco-trace-compare all synth floorplan global place cts global-route route eco final views gds signoff signoff-run clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
+.PHONY: metal-layout metal-cells metal-signoff metal-signoff-run base-digest pick-loop path-classes level-signoff grade-early eco-early eco-rtl eco-source eco-synth eco-layout eco-cells eco-signoff eco-signoff-run eco-front-end eco-trace-compare all synth floorplan global place cts global-route route eco final views gds signoff signoff-run clock-report vt-share scan-shift idle-power utilization ci front-end fourstate model model-compare trace-compare ci-flow check-floorplan power-sources early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -259,7 +259,9 @@ signoff-run: $(LEVEL_DESIGN)
 	flock $(RECORD_LOCK) signoff run signoff/$(LEVEL).toml -j $(THREADS) --record --out $(BUILD)/signoff/full
 
 # checks
-ci: front-end fourstate ci-flow early check-floorplan grade-early
+# the ECO front end runs once, at 900 MHz, because the bench makes aclk from
+# clk and the 1.0 GHz grade would only repeat its cycles at a shorter period
+ci: front-end fourstate ci-flow early check-floorplan grade-early eco-front-end eco-early
 
 front-end:
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front-end
@@ -295,6 +297,18 @@ grade-early:
 	$(MAKE) --no-print-directory GRADE=1g build/$(DESIGN)_1g/floorplan/floorplan.odb build/$(DESIGN)_1g/design.json
 	signoff run signoff/$(DESIGN)_1g.toml -j $(THREADS) --early build/$(DESIGN)_1g/floorplan/floorplan.odb \
 		--out build/$(DESIGN)_1g/signoff/early
+
+# the ECO revisions in CI: their constraints on the synthesized netlist, with
+# no taps judged; the metal-only revision shares the all-layer synthesis
+eco-early:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory GRADE=1g eco-synth
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --early build/$(DESIGN)_eco/synth/$(DESIGN).v \
+		--out build/$(DESIGN)_eco/signoff/early
+	signoff run signoff/$(DESIGN)_1g_eco.toml -j $(THREADS) --early build/$(DESIGN)_1g_eco/synth/$(DESIGN).v \
+		--out build/$(DESIGN)_1g_eco/signoff/early
+	signoff run signoff/$(DESIGN)_metal_eco.toml -j $(THREADS) --early build/$(DESIGN)_eco/synth/$(DESIGN).v \
+		--out build/$(DESIGN)_metal_eco/signoff/early
 
 # the bump feed points of signoff/hn_wdb.common.toml, from the floorplan's grid
 # the array at the alignment that gives the worst drop of any slice in the

@@ -68,6 +68,24 @@ foreach group [lsort [dict keys $groups]] {
     [tcl::mathfunc::min {*}$offsets] [mean $offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
+# aclk against clk at the pins: the constraints give the paths between the
+# two clocks the divider's offset as uncertainty, so the slack left on them
+# adds to the offset that the block tolerates
+set handle [open constraints/func.sdc]
+regexp {set aclk_offset (\d+)} [read $handle] -> pin_offset
+close $handle
+
+proc pair_slack {from to type} {
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $type -group_path_count 1]
+  if {![llength $paths]} { error "no $type path from $from to $to" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set early [expr {$pin_offset + min([pair_slack clk aclk max], [pair_slack aclk clk min])}]
+set late [expr {$pin_offset + min([pair_slack clk aclk min], [pair_slack aclk clk max])}]
+puts [format "aclk at the pins against clk, with %d ps in the constraints: %.1f ps early and %.1f ps late tolerated" \
+  $pin_offset $early $late]
+
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} { error "[llength $failures] clock tree limits broken" }
 puts "clock tree limits met"

@@ -43,6 +43,18 @@ if {$spare_pitch > 0} {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# a group beside registers moves after them when this placement leaves it
+# further off their median than the limit (the floorplan check allows 20 um)
+set spare_follow_limit 10.0
+if {$spare_pitch > 0} {
+  set moved {}
+  foreach {name count patterns} $spare_beside {
+    lappend moved {*}[spares::follow $name $count $patterns $spare_follow_limit]
+  }
+  spares::report $out/spares.txt a $moved
+  puts "spares: [llength $moved] groups moved after their registers"
+}
+
 # scan chains by placement
 set lengths [scan_stitch {clk aclk} $async_inputs $chains $chain_max $out/chains.txt]
 puts "scan chains: $lengths"

@@ -147,7 +147,8 @@ proc spares::place_grid {} {
 
 # groups beside placed registers, at the median of their places; the
 # patterns are names of the synthesized netlist
-proc spares::place_beside {name count patterns} {
+# median place of the placed registers that match any of the patterns
+proc spares::register_median {patterns} {
   set xs {}
   set ys {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -162,13 +163,50 @@ proc spares::place_beside {name count patterns} {
     lappend ys $y
   }
   if {![llength $xs]} { error "no placed register matches $patterns" }
-  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  return [list [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]]
+}
+
+proc spares::place_beside {name count patterns} {
+  lassign [register_median $patterns] x y
   set placed {}
   for {set index 0} {$index < $count} {incr index} {
     lappend placed [place_group spare_${name}$index $x $y]
   }
   return $placed
+}
+
+# The final placement can take a few registers far from where the trial
+# placement had them (the picker's went 63 um), so a group beside them that
+# is more than limit um off their median moves into the row stretch nearest
+# it, cells in the same order; the detailed placement makes room.
+proc spares::follow {name count patterns limit} {
+  lassign [register_median $patterns] x y
+  set moved {}
+  for {set index 0} {$index < $count} {incr index} {
+    set group spare_${name}$index
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match ${group}_* [$inst getName]]} { lappend cells [list [lindex [$inst getLocation] 0] $inst] }
+    }
+    if {![llength $cells]} { error "no cell of spare group $group" }
+    set cells [lmap entry [lsort -integer -index 0 $cells] { lindex $entry 1 }]
+    set first [[lindex $cells 0] getBBox]
+    set last [[lindex $cells end] getBBox]
+    set centre_x [expr {([$first xMin] + [$last xMax]) / 2}]
+    set centre_y [expr {([$first yMin] + [$first yMax]) / 2}]
+    if {hypot($centre_x - $x, $centre_y - $y) <= [ord::microns_to_dbu $limit]} continue
+    foreach inst $cells { $inst setPlacementStatus PLACED }
+    lassign [find_place $x $y] distance row origin
+    set row_y [[$row getBBox] yMin]
+    foreach inst $cells {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $origin $row_y
+      $inst setPlacementStatus FIRM
+      set origin [expr {$origin + [[$inst getMaster] getWidth]}]
+    }
+    lappend moved [list $group [ord::dbu_to_microns [lindex [[lindex $cells 0] getLocation] 0]] [ord::dbu_to_microns $row_y]]
+  }
+  return $moved
 }
 
 proc spares::report {file mode placed} {
