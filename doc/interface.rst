@@ -499,12 +499,12 @@ Core reset
 Register-slave reset
    ``aresetn`` is synchronized in the same way, with *e* and *f* counted
    in ``aclk`` edges. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low while
-   ``aresetn`` is low, and a response that is pending at an edge that
-   samples ``aresetn`` low is dropped at that edge, so no response from
-   before a reset is given after it. From the ``aclk`` cycle after edge
-   *e* + 2 the slave holds its readies low, which ends a transaction in
-   progress without a response, and it can raise a ready again from the
-   ``aclk`` cycle after edge *f* + 2. After the reset ``bresp``, ``rresp``
+   ``aresetn`` is low. A pending response is dropped at every edge that
+   samples ``aresetn`` low and at every edge from *e* + 2 to *f* + 1, so no
+   response from before a reset is given after it. From the ``aclk`` cycle
+   after edge *e* + 2 the slave holds its readies low, which ends a
+   transaction in progress without a response, and it can raise a ready
+   again from the ``aclk`` cycle after edge *f* + 2. After the reset ``bresp``, ``rresp``
    and ``rdata`` are zero. A write transferred at edge *e* + 2 or earlier
    still takes effect. The core's registers and all traffic are not
    affected.
@@ -513,6 +513,8 @@ Test mode
    With ``test_mode`` high, the synchronizers are bypassed. A domain's
    state is reset at every edge at which its reset pin is sampled low, and
    its port readies and valids are low from the cycle after that edge.
+   The register slave raises no address ready in an ``aclk`` cycle that
+   starts at a ``clk`` edge from *e* to *f*.
    ``mc_link_active`` follows the same rule, so it rises in the cycle
    after the first edge at which ``rst_n`` is sampled high. An ``lcrdv``
    pulse sampled at that edge already counts, one cycle before

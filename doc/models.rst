@@ -12,10 +12,10 @@ tracker pipeline one clock cycle at a time.
 ====================================== ===================================================
 Command                                Action
 ====================================== ===================================================
-``model/run_murphi.sh``                translates, compiles and runs both Murphi models,
-                                       then each planted fault, which must be found;
-                                       non-zero on any error, deadlock, missing tool or
-                                       time-out
+``model/run_murphi.sh``                translates, compiles and runs both Murphi models
+                                       and the turn run of the cycle model, then each
+                                       planted fault, which must be found; non-zero on
+                                       any error, deadlock, missing tool or time-out
 ``scripts/model_compare.py TRACE``     compares a saved trace (the bench's standard
                                        output with ``+trace``) with the reference model
 ``scripts/model_compare.py --run X``   builds the bench with Verilator under
@@ -35,13 +35,15 @@ Reference model
 ``model/hn_wdb_model.py`` uses the Python standard library alone. It holds
 the state that the interface document describes: the tracker entries with
 their line, dependency set and taken and written flags, the holding queue
-and write register of each bank group, the RSP queues, the credit counters
-and the ``lcrdv`` register, the round-robin pointer, the egress stages, the
-core registers, the AXI4-Lite slave and the reset synchronizers of both
-domains. ``outputs()`` gives the outputs of trace row *n*, and ``step()``
-then takes the inputs of row *n* through clock edge *n*. Every handshake is
-decided with the model's own ``ready`` and ``valid``, so a wrong handshake
-shows at the port where it starts.
+and write register of each bank group, the RSP queues, the favour of the
+REQ ports, the credit counters and the ``lcrdv`` register, the round-robin
+pointer, the egress stages, the core registers, the AXI4-Lite slave and the
+reset synchronizers of both domains. ``outputs()`` gives the outputs of
+trace row *n*, and ``step()`` then takes the inputs of row *n* through clock
+edge *n*. Both are given the inputs of row *n*, because ``aresetn`` holds
+``s_axi_bvalid`` and ``s_axi_rvalid`` low in the same row. Every handshake
+is decided with the model's own ``ready`` and ``valid``, so a wrong
+handshake shows at the port where it starts.
 
 An output is left uncompared only where the document leaves it open:
 
@@ -75,10 +77,17 @@ Case                     Behaviour checked
                          older write to its line is picked
 ``rsp_queue``            the RSP queue of four filling and ``rxreq0_ready`` with it
 ``group_burst``          DataID 0 on both ports in two cycles; ``rxdat`` ready low for one
+``turns``                one entry to spare: a lone request on port 1 taken in the second
+                         cycle, then freed entries given to port 0, port 1 and port 0 while
+                         both ports hold requests
 ``registers``            ``ERR_STATUS`` set, read and cleared with an error at the clear's
                          edge, SLVERR, ``REQ_EN`` at the edge after its write, ``STATUS``
-``core_reset``           ports low from *e* + 3 to *f* + 2, no address ready in the window
-``early_dbidresp_bad``   must fail at cycle 11 on ``txrsp0_valid``
+``core_reset``           ports low from *e* + 3 to *f* + 2, no address ready from *e* to
+                         *f* + 2, a register write seen at *e* taking effect after the reset
+``axi_reset``            ``s_axi_bvalid`` and ``s_axi_rvalid`` low with ``aresetn``, both
+                         responses dropped at *e*, a write transferred at *e* + 2 taking
+                         effect without a response
+``early_dbidresp_bad``   must fail at cycle 17 on ``txrsp0_valid``
 ======================== ===================================================================
 
 Every bench run has been compared in full with the RTL committed with this
@@ -87,18 +96,18 @@ table.
 =============================== ======= ================ ========
 Run                             Cycles  Values compared  Result
 =============================== ======= ================ ========
-``test=workload``               1,344   57,370           match
-``test=idle``                   483     20,347           match
-``test=chains``                 12,555  539,443          match
-``test=banks``                  307     12,779           match
-``test=credits``                577     24,389           match
-``test=errors``                 1,663   71,087           match
-``test=registers``              921     39,181           match
-``test=core_reset``             1,201   50,927           match
-``test=axi_reset``              449     18,783           match
-``test=random,seed=7``          7,419   318,595          match
-``test=random_dataid,seed=3``   1,303   55,607           match
-``test=partial``                917     39,009           match
+``test=workload``               1,344   58,720           match
+``test=idle``                   1,143   49,876           match
+``test=chains``                 12,563  552,356          match
+``test=banks``                  304     12,960           match
+``test=credits``                693     30,076           match
+``test=errors``                 1,663   72,756           match
+``test=registers``              921     40,108           match
+``test=core_reset``             2,063   88,802           match
+``test=axi_reset``              587     25,250           match
+``test=random,seed=7``          8,165   358,844          match
+``test=random_dataid,seed=3``   1,306   57,048           match
+``test=partial``                1,026   44,728           match
 =============================== ======= ================ ========
 
 With ``txrsp0_srcid`` inverted in bit 0 in a copy of the RTL, the
@@ -115,17 +124,22 @@ not reached memory. When a write reaches memory every place on its line
 moves down by one, so the models need no write numbers. The beats that a
 requester sends carry the line and place of their write as data.
 
-======================== =================== ===================
-Size                     ``messages.m``      ``cycles.m``
-======================== =================== ===================
-entries                  3                   3
-lines                    2 (symmetric)       2
-REQ and DAT ports        2 and 2             2 and 2
-credits a link           2                   2
-RSP queue                4                   4
-holding queue            not modelled        3
-write kinds              full, partial       full
-======================== =================== ===================
+======================== =================== =================== ===================
+Size                     ``messages.m``      ``cycles.m``        turn run
+======================== =================== =================== ===================
+entries                  3                   3                   3
+lines                    2 (symmetric)       2                   1
+REQ and DAT ports        2 and 2             2 and 2             2 and 2
+credits a link           2                   2                   2
+RSP queue                4                   4                   4
+holding queue            not modelled        3                   3
+write kinds              full, partial       full                full
+request valid on a port  not modelled        no                  yes
+that is not ready
+======================== =================== =================== ===================
+
+The turn run is ``cycles.m`` with ``LINES`` 1 and ``WAITING`` 1, set by
+``run_murphi.sh``.
 
 ================================== =====================================================
 Check                              How
@@ -143,6 +157,10 @@ unexpected messages                a beat for a free, picked or absent half, or 
                                    with different TxnIDs, are errors
 no flit without a credit           credits at the buffer plus lines in flight equal the
                                    credits given, on each link
+turns                              a request that stays valid on a REQ port is taken by
+                                   the second cycle in which an entry is offered to it,
+                                   that is, in which the port has room and *spare* is at
+                                   least 1 (turn run)
 deadlock                           see below
 ================================== =====================================================
 
@@ -159,10 +177,12 @@ The message model takes a request, allocates its entry and queues its
 DBIDResp in one step, and takes a beat and writes it in one step. The egress
 read, the freeing of the entry and the sending of the flits are one step, so
 an entry can be given out again while its old line is still on the links.
-The memory side takes the three flits of a line together and returns one
-credit on each link. In both models the buffer starts with its two credits
-on each link, as after the memory side has granted them. One partial kind stands for both halves, because this
-model treats the halves alike.
+Either REQ port can take the last free entry, since the favour gives it to
+each port in turn. The memory side takes the three flits of a line together
+and returns one credit on each link. In both models the buffer starts with
+its two credits on each link, as after the memory side has granted them.
+One partial kind stands for both halves, because this model treats the
+halves alike.
 
 The cycle model follows the pipeline of the implementation plan: R0 capture,
 R1 check with the two set-aside entries and the CAM against allocated
@@ -171,10 +191,13 @@ column cleared at the end of P0 and winning over the set in the same cycle,
 the ready term with written flags and credits, the round-robin pick, the
 free vector returning the entry at the end of P1, D1 check, holding queues,
 the write at the end of D2, and the flits in P3. The registered REQ and DAT
-readies use the rules of the interface document and nothing else. The
-memory side returns each credit with ``lcrdv`` in the cycle in which its
-flit is valid, the earliest it can. ``REQ_EN`` and ``REL_EN`` stay 1, and
-requests and beats are always legal.
+readies use the rules of the interface document and nothing else, and the
+favour of the REQ ports is part of the state. The turn run counts, for each
+port, the cycles with an entry offered in which a valid request was not
+taken, and the count is cleared when the request is taken or its ``valid``
+falls. The memory side returns each credit with ``lcrdv`` in the cycle in
+which its flit is valid, the earliest it can. ``REQ_EN`` and ``REL_EN`` stay
+1, and requests and beats are always legal.
 
 What the reduced size leaves out of the cycle model:
 
@@ -182,7 +205,14 @@ What the reduced size leaves out of the cycle model:
   a holding queue never holds more than one beat after an edge, ``rxdat``
   ready never falls and the queue cannot overflow.
 * At most three DBIDResps are outstanding, so the RSP queue of four never
-  holds back ``rxreqN_ready``. ``txrspN_ready`` is therefore held high.
+  holds back ``rxreqN_ready``, and the other port's room never decides who
+  gets the last spare entry. ``txrspN_ready`` is therefore held high.
+* At two lines a request is valid only on a ready port, so the favour
+  passes only when the port that holds it takes a request or is idle while
+  the other takes one. The favour alone doubles the state space, and with
+  waiting requests as well the run took about ten minutes. Waiting requests
+  and the bound are checked in the turn run, where every write is to one
+  line, so the pick never chooses among independent ready entries.
 * Partial writes, illegal requests and beats, the registers and resets are
   left to the reference model and the bench.
 
@@ -192,14 +222,18 @@ report covers of the cases that the search must reach: a request in R1
 while an older write to its line is picked, both REQ ports on one line in
 one cycle, an entry given out again in P2, same-line picks in consecutive
 cycles, a younger write complete before an older one is picked, a complete
-line waiting for a credit, and a lone request on port 1 held back with one
-entry free. An unreached cover fails the run.
+line waiting for a credit, each REQ port taking the last spare entry (port
+1 taking the last free entry in the message model), and a request on port
+1 waiting through one cycle with an entry offered. An unreached cover fails
+the run. The last cover counts as reached in the run at two lines, where no
+request waits.
 
 ================ ====================== ============ ============= ==========
 Model            Run                    States       Rules fired   Time (s)
 ================ ====================== ============ ============= ==========
-``messages.m``   design                 14,539,886   65,979,984    101 to 125
-``cycles.m``     design                 1,482,552    8,094,012     72 to 105
+``messages.m``   design                 19,340,506   90,354,490    90
+``cycles.m``     design                 2,965,084    16,187,520    123 to 182
+``cycles.m``     turn run               1,270,294    16,488,607    51 to 76
 ================ ====================== ============ ============= ==========
 
 Times are for four threads, with other jobs running on the machine.
@@ -238,6 +272,14 @@ pick without credit  three WriteNoSnpPtl of size 5 on port 0 at *t*, *t* + 1 and
                      an ``lcrdv`` pulse on each link at *t* + 14 and leaves at *t* + 19.
 ==================== ===========================================================================
 
+The turn bound was also run once against the earlier REQ ready rule, under
+which port 1 needs two spare entries. The turn run then fails the bound
+after four cycles: port 1 writes, port 0 writes and leaves one entry
+spare, and port 1 then holds a request alone for two cycles without being
+ready. ``turns.case`` gives the same scenario at full size, with 39 entries
+allocated. Port 1's request waits one cycle and is taken in the next, which
+the earlier rule never allows.
+
 Trace comparison
 ----------------
 
@@ -264,11 +306,23 @@ Which ``clk`` edges are ``aclk`` edges? The     Found from the slave's output ch
 trace format carries no ``aclk``.               even edges with the bench.
 What do the slave's ``bresp``, ``rdata`` and    Uncompared while the slave is in reset,
 ``rresp`` show during and after a slave reset?  zero after it, as for the core's payloads.
-Which outputs are defined before the first      None; comparison starts after the first
-reset?                                          reset of each domain.
+Which outputs are defined before the first      None, except ``s_axi_bvalid`` and
+reset?                                          ``s_axi_rvalid``, which are low in every
+                                                row in which ``aresetn`` is low.
+                                                Otherwise comparison starts after the
+                                                first reset of each domain.
+Is the response of a transfer at an edge that   No. The drop at that edge wins.
+samples ``aresetn`` low given?
+Does a response raised at an edge after *e*     Yes. It waits for ``bready`` or
+that samples ``aresetn`` high, after a short    ``rready``, because only edges that
+pulse, survive the slave's reset?               sample the pin low drop responses. No
+                                                bench run makes such a pulse.
 When are ports low in ``test_mode``?            The state is reset at every edge at
                                                 which the pin is low, the ports are low
-                                                from the next cycle. No bench run uses it.
+                                                from the next cycle. The slave's address
+                                                readies wait for a core reset from *e*
+                                                to *f* + 2, as outside test mode. No
+                                                bench run uses it.
 What does ``mc_req_opcode`` show after reset,   Zero, as the rule for held outputs says,
 before the first flit?                          though 0 is not a memory-side opcode.
 =============================================== ==========================================

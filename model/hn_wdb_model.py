@@ -111,6 +111,7 @@ class Core:
         self.beat_count = 0
         self.line_count = 0
         self.req_ready = [0, 0]
+        self.favour = 0
         self.dat_ready = 0
         self.ports_off = True
 
@@ -164,9 +165,11 @@ def beat_parity_bad(beat):
 
 
 # outputs() gives the outputs of trace row n, the values that clk edge n
-# samples, and step() then takes the inputs of row n through edge n. None
-# stands for an output that the specification leaves open: anything before
-# the first reset has acted, and the held payloads while a reset is active.
+# samples, and step() then takes the inputs of row n through edge n. Both
+# take the inputs of row n, because aresetn masks bvalid and rvalid in the
+# same row. None stands for an output that the specification leaves open:
+# anything before the first reset has acted, and the held payloads while a
+# reset is active.
 class HnWdb:
     def __init__(self, aclk_phase=0, revision=None):
         self.revision = revision or REVISION
@@ -191,7 +194,7 @@ class HnWdb:
 
     # outputs of the current cycle
 
-    def outputs(self):
+    def outputs(self, inputs):
         out = {name: None for name in OUTPUTS}
         out["scan_out"] = 0
         if self.core_known:
@@ -206,6 +209,9 @@ class HnWdb:
                 out["s_axi_bresp"] = self.bresp
                 out["s_axi_rdata"] = self.rdata
                 out["s_axi_rresp"] = self.rresp
+        if not inputs["aresetn"]:
+            out["s_axi_bvalid"] = 0
+            out["s_axi_rvalid"] = 0
         return out
 
     def _core_outputs(self, out):
@@ -248,7 +254,7 @@ class HnWdb:
     # one rising edge of clk
 
     def step(self, inputs):
-        out = self.outputs()
+        out = self.outputs(inputs)
         handshake = {name: (value or 0) for name, value in out.items()}
         test_mode = inputs["test_mode"]
         rst_n = inputs["rst_n"]
@@ -259,10 +265,17 @@ class HnWdb:
             early = self.sync[1] != 1
             main = self.sync[2] != 1
 
+        # the slave holds its address readies from edge e to f + 2, and in
+        # test mode, where the core is reset directly, from e to f
+        if test_mode:
+            core_window = not rst_n or self.sync[0] != 1
+        else:
+            core_window = not rst_n or any(sample != 1 for sample in self.sync)
+
         strobe = None
         aclk_edge = self.cycle % 2 == self.aclk_phase
         if aclk_edge:
-            strobe = self._slave_edge(inputs, early or main)
+            strobe = self._slave_edge(inputs, core_window)
 
         if main:
             self._core_reset()
@@ -281,7 +294,7 @@ class HnWdb:
 
     # register slave, at rising edges of aclk
 
-    def _slave_edge(self, inputs, core_in_reset):
+    def _slave_edge(self, inputs, core_window):
         if inputs["test_mode"]:
             slave_reset = not inputs["aresetn"]
             known = True
@@ -300,7 +313,7 @@ class HnWdb:
         elif self.bvalid:
             if inputs["s_axi_bready"]:
                 self.bvalid = 0
-        elif inputs["s_axi_awvalid"] and inputs["s_axi_wvalid"] and not core_in_reset:
+        elif inputs["s_axi_awvalid"] and inputs["s_axi_wvalid"] and not core_window:
             self.awready = 1
 
         if self.arready:
@@ -313,12 +326,18 @@ class HnWdb:
         elif self.rvalid:
             if inputs["s_axi_rready"]:
                 self.rvalid = 0
-        elif inputs["s_axi_arvalid"] and not core_in_reset:
+        elif inputs["s_axi_arvalid"] and not core_window:
             self.arready = 1
+
+        # a response pending at an edge that samples aresetn low is dropped,
+        # also one that a transfer at that edge would raise
+        if not inputs["aresetn"]:
+            self.bvalid = self.rvalid = 0
 
         self.slave_off = bool(slave_reset)
         if slave_reset:
-            self.awready = self.bvalid = self.arready = self.rvalid = 0
+            self.awready = self.arready = 0
+            self.bvalid = self.rvalid = 0
             self.bresp = self.rdata = self.rresp = 0
             if known:
                 self.slave_known = True
@@ -501,11 +520,19 @@ class HnWdb:
         core.req_capture = new_req
         core.dat_capture = new_dat
 
+        # favour at the last spare entry
+        holder, other = core.favour, 1 - core.favour
+        idle = not inputs[f"rxreq{holder}_valid"] and inputs[f"rxreq{other}_valid"]
+        if new_req[holder] is not None or idle:
+            core.favour = other
+
         # port readies for the next cycle
         pending = sum(request is not None for request in new_req)
-        free_next = len(core.free_list())
+        spare = len(core.free_list()) - pending
+        room = [core.req_en == 1
+                and len(core.rsp_queue[n]) + (new_req[n] is not None) + 1 <= RSP_QUEUE
+                for n in (0, 1)]
         for n in (0, 1):
-            queued = len(core.rsp_queue[n]) + (new_req[n] is not None)
-            core.req_ready[n] = int(core.req_en == 1 and free_next - pending >= n + 1
-                                    and queued + 1 <= RSP_QUEUE)
+            last = spare == 1 and (core.favour == n or not room[1 - n])
+            core.req_ready[n] = int(room[n] and (spare >= 2 or last))
         core.dat_ready = int(len(core.holding[0]) <= 1 and len(core.holding[1]) <= 1)

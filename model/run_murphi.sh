@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Checks both Murphi models, then each planted fault, which must be found.
+# Checks both Murphi models and the turn run of the cycle model, then each
+# planted fault, which must be found.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,10 +16,16 @@ for tool in rumur cc timeout; do
 done
 mkdir -p "$out"
 
-# model, deadlock mode, fault number (0 for none), words the error must contain
+# runs that change constants of their model: the turn run checks the wait
+# bound with requests that stay valid, at one line to keep within the limit
+declare -A source=([messages]=messages [cycles]=cycles [turns]=cycles)
+declare -A constants=([turns]="LINES=1 WAITING=1")
+
+# run, deadlock mode, fault number (0 for none), words the error must contain
 checks=(
   "messages stuck 0 -"
   "cycles stuttering 0 -"
+  "turns stuttering 0 -"
   "messages stuck 1 line order"
   "messages stuck 2 no flit without a credit"
   "cycles stuttering 1 deadlock"
@@ -30,9 +37,14 @@ for check in "${checks[@]}"; do
   read -r model mode fault expect <<<"$check"
   name=$model
   [ "$fault" = 0 ] || name=$model-fault$fault
-  sed "s/^  FAULT: 0;/  FAULT: $fault;/" "model/murphi/$model.m" >"$out/$name.m"
-  if ! grep -q "^  FAULT: $fault;" "$out/$name.m"; then
-    echo "$name: cannot plant fault $fault"
+  cp "model/murphi/${source[$model]}.m" "$out/$name.m"
+  missing=
+  for setting in ${constants[$model]:-} FAULT=$fault; do
+    sed -i "s/^  ${setting%=*}: [0-9]*;/  ${setting%=*}: ${setting#*=};/" "$out/$name.m"
+    grep -q "^  ${setting%=*}: ${setting#*=};" "$out/$name.m" || missing=$setting
+  done
+  if [ -n "$missing" ]; then
+    echo "$name: cannot set $missing"
     failed=1
     continue
   fi

@@ -32,7 +32,8 @@ def simulate(ports, rows, phase):
     mismatches = []
     compared = 0
     for cycle, values in rows:
-        expected = wdb.outputs()
+        inputs = {name: values[column[name]] for name in model.INPUTS}
+        expected = wdb.outputs(inputs)
         for name in model.OUTPUTS:
             want = expected[name]
             if want is None:
@@ -41,7 +42,7 @@ def simulate(ports, rows, phase):
             seen = values[column[name]]
             if seen != want:
                 mismatches.append((cycle, name, want, seen))
-        wdb.step({name: values[column[name]] for name in model.INPUTS})
+        wdb.step(inputs)
     return mismatches, compared
 
 

@@ -10,6 +10,10 @@ const
   HOLD_DEPTH: 3;
   OUTSTANDING: 6;
 
+  -- 1 lets a request stay valid on a port that is not ready, 0 offers a
+  -- request only to a ready port
+  WAITING: 0;
+
   -- 0 for the design; any other value plants one known fault
   FAULT: 0;
 
@@ -27,9 +31,11 @@ type
   hold_count_t: 0..HOLD_DEPTH;
   credit_t: 0..CREDITS;
   stage_t: 1..3;
+  wait_t: 0..2;
 
   -- inputs of one cycle: a request is none or a full write to a line, and
-  -- a beat is none or one that the requesters still owe
+  -- a beat is none or one that the requesters still owe. A request valid
+  -- on a port that is not ready is not taken.
   req_choice_t: 0..LINES;
   beat_choice_t: 0..2*ENTRIES;
 
@@ -103,6 +109,7 @@ type
 var
   -- buffer
   req_ready: array [port_t] of boolean;
+  favour: port_t;
   dat_ready: boolean;
   req_capture: array [port_t] of req_capture_r;
   dat_capture: array [port_t] of dat_capture_r;
@@ -117,6 +124,10 @@ var
   -- requesters and memory side
   held: array [entry_t] of held_r;
   closed: boolean;
+
+  -- cycles with an entry offered in which a valid request was not taken,
+  -- counted while it stays valid
+  waited: array [port_t] of wait_t;
 
   -- writes to each line accepted and not yet in memory
   outstanding: array [line_t] of outstanding_t;
@@ -217,6 +228,28 @@ begin
   outstanding[l] := outstanding[l] - 1;
 end;
 
+function spare(): entry_count_t;
+var count: entry_count_t;
+begin
+  count := 0;
+  for j: entry_t do
+    if entry[j].state = FREE then count := count + 1; end;
+  end;
+  for p: port_t do
+    if req_capture[p].valid then count := count - 1; end;
+  end;
+  return count;
+end;
+
+function room(p: port_t): boolean;
+begin
+  if req_capture[p].valid then
+    return rsp[p].count + 2 <= RSP_DEPTH;
+  else
+    return rsp[p].count + 1 <= RSP_DEPTH;
+  end;
+end;
+
 function owed_beats(): 0..2*ENTRIES;
 var count: 0..2*ENTRIES;
 begin
@@ -229,27 +262,12 @@ begin
   return count;
 end;
 
-function inputs_allowed(r0, r1: req_choice_t; d0, d1: beat_choice_t): boolean;
-begin
-  if r0 != 0 & (closed | !req_ready[0]) then return false; end;
-  if r1 != 0 & (closed | !req_ready[1]) then return false; end;
-  if d1 = d0 & d0 != 0 then return false; end;
-  if (d0 != 0 | d1 != 0) & !dat_ready then return false; end;
-  if d0 != 0 then
-    if !held[beat_entry(d0)].todo[beat_half(d0)] then return false; end;
-  end;
-  if d1 != 0 then
-    if !held[beat_entry(d1)].todo[beat_half(d1)] then return false; end;
-  end;
-  -- once closed, requesters send a beat in every cycle that they can
-  if closed & d0 = 0 & d1 = 0 & dat_ready & owed_beats() > 0 then return false; end;
-  return true;
-end;
-
 startstate
 begin
+  favour := 0;
   for p: port_t do
     req_ready[p] := true;
+    waited[p] := 0;
     req_capture[p].valid := false;
     undefine req_capture[p].line;
     dat_capture[p].valid := false;
@@ -302,12 +320,28 @@ begin
   closed := false;
 end;
 
+-- The guard is written out rather than called, and the beat terms come
+-- first, because it is evaluated for every choice in every state and most
+-- choices fail on a beat that is not owed.
+
 ruleset r0: req_choice_t; r1: req_choice_t; d0: beat_choice_t; d1: beat_choice_t do
 rule "clock edge"
-  inputs_allowed(r0, r1, d0, d1)
+  (d0 = 0 | d1 != d0)
+  & (d0 = 0 & d1 = 0 | dat_ready)
+  & (d0 = 0 | held[beat_entry(d0)].todo[beat_half(d0)])
+  & (d1 = 0 | held[beat_entry(d1)].todo[beat_half(d1)])
+  & (r0 = 0 & r1 = 0 | !closed)
+  -- the line of a request that is not taken does not matter
+  & (r0 = 0 | req_ready[0] | WAITING = 1 & r0 = 1)
+  & (r1 = 0 | req_ready[1] | WAITING = 1 & r1 = 1)
+  -- once closed, requesters send a beat in every cycle that they can
+  & !(closed & d0 = 0 & d1 = 0 & dat_ready & owed_beats() > 0)
 ==>
 var
   choice: array [port_t] of req_choice_t;
+  taken: array [port_t] of boolean;
+  offered: array [port_t] of boolean;
+  spare_count: entry_count_t;
   beat_in: array [port_t] of beat_choice_t;
   new_req: array [port_t] of req_capture_r;
   new_dat: array [port_t] of dat_capture_r;
@@ -321,7 +355,6 @@ var
   arrival_count: array [beat_t] of 0..2;
   total: 0..HOLD_DEPTH+2;
   flit: stage_r;
-  free_next, pending: entry_count_t;
   head: rsp_r;
   lcrdv: boolean;
 begin
@@ -330,6 +363,25 @@ begin
   choice[1] := r1;
   beat_in[0] := d0;
   beat_in[1] := d1;
+  spare_count := spare();
+  for p: port_t do
+    taken[p] := choice[p] != 0 & req_ready[p];
+    offered[p] := room(p) & spare_count >= 1;
+  end;
+
+  -- turns at the last spare entry
+  cover "port 0 takes the last spare entry" spare_count = 1 & taken[0];
+  cover "port 1 takes the last spare entry" spare_count = 1 & taken[1];
+  for p: port_t do
+    if choice[p] = 0 | taken[p] then
+      waited[p] := 0;
+    elsif offered[p] & waited[p] < 2 then
+      waited[p] := waited[p] + 1;
+    end;
+  end;
+  if taken[favour] | (choice[favour] = 0 & choice[1 - favour] != 0) then
+    favour := 1 - favour;
+  end;
 
   -- memory takes the flits valid in P3
   if stage[3].valid then
@@ -345,8 +397,8 @@ begin
 
   -- transfers at this edge
   for p: port_t do
-    new_req[p].valid := choice[p] != 0;
-    if choice[p] != 0 then
+    new_req[p].valid := taken[p];
+    if taken[p] then
       new_req[p].line := (choice[p] - 1) % LINES;
     else
       undefine new_req[p].line;
@@ -547,21 +599,10 @@ begin
   -- captures and registered readies for the next cycle
   req_capture := new_req;
   dat_capture := new_dat;
-  pending := 0;
+  spare_count := spare();
   for p: port_t do
-    if new_req[p].valid then pending := pending + 1; end;
-  end;
-  free_next := 0;
-  for j: entry_t do
-    if entry[j].state = FREE then free_next := free_next + 1; end;
-  end;
-  for p: port_t do
-    req_ready[p] := free_next >= pending + p + 1;
-    if new_req[p].valid then
-      req_ready[p] := req_ready[p] & rsp[p].count + 2 <= RSP_DEPTH;
-    else
-      req_ready[p] := req_ready[p] & rsp[p].count + 1 <= RSP_DEPTH;
-    end;
+    req_ready[p] := room(p)
+      & (spare_count >= 2 | spare_count = 1 & (favour = p | !room(1 - p)));
   end;
   dat_ready := group[0].count <= 1 & group[1].count <= 1;
 end;
@@ -579,8 +620,12 @@ invariant "credits: no flit without a credit"
   credit + (lcrdv_seen ? 1 : 0)
   + (stage[1].valid ? 1 : 0) + (stage[2].valid ? 1 : 0) + (stage[3].valid ? 1 : 0) = CREDITS;
 
-cover "a lone request on port 1 waits while one entry is free"
-  req_ready[0] & !req_ready[1];
+invariant "turns: a valid request is taken by the second cycle with an entry offered"
+  forall p: port_t do waited[p] <= 1 end;
+
+-- counts as reached in a run without WAITING, which cannot reach it
+cover "a request on port 1 waits through one cycle with an entry offered"
+  WAITING = 0 | waited[1] = 1;
 
 cover "a younger write to a line is complete while an older one is not picked"
   exists e: entry_t do

@@ -237,15 +237,17 @@ rule "every write has reached memory"
 begin
 end;
 
--- requests: port 0 takes the lowest free entry and port 1 the highest
+-- requests: port 0 takes the lowest free entry and port 1 the highest.
+-- Either port can take the last one, since the favour lets each in turn.
 
 ruleset p: port_t; l: line_t; kind: kind_t do
   rule "write request taken"
-    !closed & free_count() >= p + 1 & rsp[p].count < RSP_DEPTH
+    !closed & free_count() >= 1 & rsp[p].count < RSP_DEPTH
   ==>
   var e: entry_t;
       found: boolean;
   begin
+    cover "port 1 takes the last free entry" p = 1 & free_count() = 1;
     found := false;
     for j: entry_t do
       if entry[j].state = FREE & (p = 1 | !found) then
@@ -416,9 +418,6 @@ invariant "credits: no flit without a credit"
   forall k: link_t do
     credit[k] + link[k].count + picks = CREDITS
   end;
-
-cover "a lone request on port 1 waits while one entry is free"
-  free_count() = 1;
 
 cover "a DBID given again while its old line is on the way to memory"
   exists e: entry_t do
