@@ -583,8 +583,10 @@ is written from. Two Murphi models check the ordering rules at three
 entries and two lines, where requests collide on a line, a port and an
 entry: a message model of requesters, buffer and memory side, and a cycle
 model of the tracker pipeline with its set-aside entries, CAM, dependency
-matrix, pick and free vector. Neither found a fault in the rules as
-written. Writing them settled the credit round trip at six cycles (with
+matrix, pick and free vector. Neither found a fault in the ordering
+rules as written. A third run of the cycle model, at one line, lets a
+request wait on a port that is not ready and checks that it is taken by
+the second cycle in which an entry is offered to it. Writing them settled the credit round trip at six cycles (with
 credits returned in the cycle after each flit), which the interface now
 states, and each planted fault's counterexample is a scenario of the
 bench's ``credits`` run (Hematite-WDB models; Hematite-WDB verification).

@@ -172,6 +172,23 @@ set attr_net [[$attr_gate findITerm GCLK] getNet]
 foreach inst $attr_macros {
   hang_macro $inst $attr_net [[ord::get_db] findMaster $clock_root_buffer]
 }
+
+# The gate stands at the clock pin and the two macro buffers 60 to 85 um
+# east of it, a wire that the gate alone drove at 578 ps of slew after the
+# route, so a root buffer beside the gate drives the wire. The delay below
+# goes between the gate and this buffer.
+set attr_driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_attr_root]
+set attr_wire [clock_net clknet_attr_root]
+foreach iterm [$attr_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  $iterm disconnect
+  $iterm connect $attr_wire
+}
+[$attr_driver findITerm A] connect $attr_net
+[$attr_driver findITerm Y] connect $attr_wire
+lassign [$attr_gate getLocation] x y
+$attr_driver setLocation [expr {$x + 1000}] $y
+$attr_driver setPlacementStatus PLACED
 detailed_placement
 estimate_parasitics -placement
 clear_branches

@@ -17,10 +17,13 @@ set port_skew_limit 50
 set port_settle_margin 6
 
 # the routed block's hold floor and the trim's hold target, as released,
-# with one hold repair and no aclk delay on the routed block
+# and no aclk delay on the routed block; the hold repair runs again after
+# the electrical one, which in the layout of the repaired RTL took the
+# data inputs of a lane-3 macro to -15.7 ps after the route, as it had
+# two of the 900 MHz base's in run 33
 set eco_hold_floor 5
 set trim_hold_target 5
-set eco_hold_after_electrical 0
+set eco_hold_after_electrical 1
 set aclk_settle_margin ""
 
 # run 25 left 5 slew misses of up to 5% after the routed block's new route,
