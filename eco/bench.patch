@@ -1,8 +1,7 @@
-diff --git a/tb/hn_wdb_tb.sv b/tb/hn_wdb_tb.sv
-index ca83e11..f3c6f42 100644
---- a/tb/hn_wdb_tb.sv
-+++ b/tb/hn_wdb_tb.sv
-@@ -1113,6 +1113,45 @@ module hn_wdb_tb;
+diff -ruN a/tb/hn_wdb_tb.sv b/tb/hn_wdb_tb.sv
+--- a/tb/hn_wdb_tb.sv	2026-12-24 04:30:48.347447039 +0000
++++ b/tb/hn_wdb_tb.sv	2026-12-24 04:30:48.351110491 +0000
+@@ -1135,6 +1135,45 @@
      reg_write(A_CTRL, {26'd0, 2'b01, 2'b00, rel_en, req_en});
    endtask
  
@@ -48,7 +47,7 @@ index ca83e11..f3c6f42 100644
    // tests
  
    task automatic test_workload();
-@@ -1474,6 +1513,168 @@ module hn_wdb_tb;
+@@ -1702,6 +1741,168 @@
      end
      mem_mode = MM_PROMPT;
      drain();
@@ -217,7 +216,7 @@ index ca83e11..f3c6f42 100644
    endtask
  
    function automatic void mem_credits_grant(int link, int count);
-@@ -1764,8 +1965,13 @@ module hn_wdb_tb;
+@@ -1992,8 +2193,13 @@
      logic [31:0] data;
      RegOp op;
      int at, queued;
@@ -231,7 +230,7 @@ index ca83e11..f3c6f42 100644
  
      // reset values, CTRL as start-up wrote it
      reg_expect(A_CTRL, 32'h13);
-@@ -1955,11 +2161,40 @@ module hn_wdb_tb;
+@@ -2183,11 +2389,40 @@
  
      reg_expect(A_LINE_COUNT, model.line_count);
      reg_expect(A_REQ_COUNT, model.req_count);
@@ -267,13 +266,13 @@ index ca83e11..f3c6f42 100644
    endtask
  
    task automatic test_core_reset();
-     RegOp op, lost, enable;
+     RegOp op, late, enable;
 -    Write fresh;
 +    Write fresh, w;
      Beat  old;
      int   e, f, at, start;
      cycle_limit = 5000;
-@@ -2106,10 +2341,48 @@ module hn_wdb_tb;
+@@ -2341,6 +2576,44 @@
      gen_on = 1;
      tick(100);
      drain();
@@ -317,13 +316,17 @@ index ca83e11..f3c6f42 100644
 +    drain();
    endtask
  
+   // rst_n low for one, two and three edges from edge e, of either parity against aclk, with a
+@@ -2412,7 +2685,7 @@
+   endtask
+ 
    task automatic test_axi_reset();
 -    RegOp op;
 +    RegOp op, change;
      logic [31:0] data;
      int lines_before;
      cycle_limit = 5000;
-@@ -2171,6 +2444,30 @@ module hn_wdb_tb;
+@@ -2476,6 +2749,30 @@
      gen_on = 1;
      tick(100);
      drain();
@@ -353,8 +356,8 @@ index ca83e11..f3c6f42 100644
 +    drain();
    endtask
  
-   task automatic test_random();
-@@ -2216,6 +2513,7 @@ module hn_wdb_tb;
+   // a write response and a read response waiting (bready and rready low) through a slave
+@@ -2617,6 +2914,7 @@
            set_ctrl(1, 1);
          end
          4: set_node_ids(11'(rng.range(0, 2047)), 11'(rng.range(0, 2047)));
@@ -362,11 +365,10 @@ index ca83e11..f3c6f42 100644
          default: ;
        endcase
      end
-diff --git a/tb/hn_wdb_tb_pkg.sv b/tb/hn_wdb_tb_pkg.sv
-index 2d6f340..acbaacf 100644
---- a/tb/hn_wdb_tb_pkg.sv
-+++ b/tb/hn_wdb_tb_pkg.sv
-@@ -330,8 +330,9 @@ package hn_wdb_tb_pkg;
+diff -ruN a/tb/hn_wdb_tb_pkg.sv b/tb/hn_wdb_tb_pkg.sv
+--- a/tb/hn_wdb_tb_pkg.sv	2026-12-24 04:30:48.347582493 +0000
++++ b/tb/hn_wdb_tb_pkg.sv	2026-12-24 04:30:48.351265562 +0000
+@@ -331,8 +331,9 @@
  
      // core registers
      bit          req_en, rel_en;
@@ -376,16 +378,16 @@ index 2d6f340..acbaacf 100644
 +    logic [4:0]  err;
      logic [31:0] req_count, beat_count, line_count;
  
-     // register slave
-@@ -412,6 +413,7 @@ package hn_wdb_tb_pkg;
-       for (int s = 0; s < 3; s++) pipe[s] = '0;
+     // register slave; dropping is set from an edge that samples aresetn low to the slave's next reset edge
+@@ -414,6 +415,7 @@
+       favour = 0;
        req_en = 0;
        rel_en = 1;
 +      reserve = 2'd1;
        hn_id = '0;
        mc_id = '0;
        err = '0;
-@@ -445,10 +447,10 @@ package hn_wdb_tb_pkg;
+@@ -448,10 +450,10 @@
        int live = 0;
        for (int e = 0; e < ENTRIES; e++) live += (state[e] == E_LIVE);
        case (word_of(addr))
@@ -398,7 +400,7 @@ index 2d6f340..acbaacf 100644
          A_REQ_COUNT:  return req_count;
          A_BEAT_COUNT: return beat_count;
          A_LINE_COUNT: return line_count;
-@@ -464,7 +466,7 @@ package hn_wdb_tb_pkg;
+@@ -467,7 +469,7 @@
  
      function bit entry_ready(int e);
        return state[e] == E_LIVE && written[e][0] && written[e][1] && dep[e] == '0 && rel_en
@@ -407,7 +409,7 @@ index 2d6f340..acbaacf 100644
      endfunction
  
      function void step(in_t i);
-@@ -573,7 +575,7 @@ package hn_wdb_tb_pkg;
+@@ -589,7 +591,7 @@
        bit [ENTRIES-1:0] ready;
        int     pick, low, high, e, b;
        int     alloc[2];
@@ -416,7 +418,7 @@ index 2d6f340..acbaacf 100644
        int     new_reqs, new_beats;
        slot_t  arrivals[2][2];
        int     arrival_count[2];
-@@ -585,6 +587,7 @@ package hn_wdb_tb_pkg;
+@@ -601,6 +603,7 @@
        bad_beat = 0;
        bad_parity = 0;
        overflow = 0;
@@ -424,7 +426,7 @@ index 2d6f340..acbaacf 100644
        new_reqs = 0;
        new_beats = 0;
  
-@@ -784,6 +787,8 @@ package hn_wdb_tb_pkg;
+@@ -804,6 +807,8 @@
              if (strobe_strb[0]) begin
                req_en = strobe_data[0];
                rel_en = strobe_data[1];
@@ -433,7 +435,7 @@ index 2d6f340..acbaacf 100644
              end
              if (strobe_strb[1] && strobe_data[8]) begin
                req_count = '0;
-@@ -797,11 +802,11 @@ package hn_wdb_tb_pkg;
+@@ -817,11 +822,11 @@
              if (strobe_strb[2]) mc_id[7:0] = strobe_data[23:16];
              if (strobe_strb[3]) mc_id[10:8] = strobe_data[26:24];
            end
