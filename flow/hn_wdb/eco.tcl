@@ -151,6 +151,56 @@ if {$edit eq "" && $aclk_settle_margin ne ""} {
 # repaired, with a cap on the buffers, because the change and its repair
 # may add or move no more than 300 cells.
 if {$edit eq ""} {
+  # an output that leaves through a gate (bvalid and rvalid, gated by
+  # aresetn) gets a buffer at its port, as sign-off wants at every output
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master isSequential] || [regexp {^(BUF|INV|HB|TIE)} [$master getName]]} continue
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] output_[string map {[ _ ] _} $name]]
+    set inner [odb::dbNet_create $block [string map {[ _ ] _} $name]_gated]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: port $name buffered"
+  }
+
+  # Scan shift times the reset pins as tester inputs from the mean clock
+  # arrival, and the registers that sample them sit beside the pins, so
+  # their hold missed by up to 32 ps at FF in shift (run 46). A delay cell
+  # after each pin's input buffer covers every such register; the pins'
+  # 500 ps bound in functional mode leaves room for it.
+  foreach port $async_inputs {
+    set input ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getInst] }
+    }
+    set net [[$input findITerm Y] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] hold_$port]
+    set loads [odb::dbNet_create $block ${port}_held]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $loads
+    }
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $loads
+    $delay setLocation {*}[$input getLocation]
+    $delay setPlacementStatus PLACED
+    puts "eco: $port held behind [$delay getName]"
+  }
+
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
   # a hold repair's delay cell drives weakly, and one of run 28's left a
