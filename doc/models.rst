@@ -97,14 +97,14 @@ table.
 Run                             Cycles  Values compared  Result
 =============================== ======= ================ ========
 ``test=workload``               1,344   58,720           match
-``test=idle``                   1,143   49,876           match
+``test=idle``                   1,338   58,456           match
 ``test=chains``                 12,563  552,356          match
 ``test=banks``                  304     12,960           match
 ``test=credits``                693     30,076           match
 ``test=errors``                 1,663   72,756           match
 ``test=registers``              921     40,108           match
 ``test=core_reset``             2,063   88,802           match
-``test=axi_reset``              587     25,250           match
+``test=axi_reset``              617     26,564           match
 ``test=random,seed=7``          8,165   358,844          match
 ``test=random_dataid,seed=3``   1,306   57,048           match
 ``test=partial``                1,026   44,728           match

@@ -118,6 +118,14 @@ Run               Contents
                   rewrites of the line just written.
 ``idle``          Reset, register accesses, then 400 cycles in which no output
                   may change (``scan_out`` aside) and both readies stay high.
+                  Then the REQ favour: both ports waiting on a full buffer, each
+                  freed entry offered to the port that holds the favour, a lone
+                  request on port 1 taken in the second cycle with an entry
+                  offered, and one port's RSP queue full so that the other takes
+                  the last entry. Then port 0 presenting a write in every cycle
+                  with beats in 60% of cycles, in eight rounds of a write held on
+                  port 1 (taken by the second cycle with an entry offered), and
+                  both ports busy, where they must take turns at the last entry.
 ``chains``        40 writes to one line, released together by ``REL_EN``, and
                   again with ``REL_EN`` set and the youngest write's beats first.
                   Each time they must leave in 40 consecutive cycles. Interleaved
@@ -151,8 +159,8 @@ Run               Contents
                   counters after a known load, ``CLR_COUNTERS`` with and without
                   its strobe and during traffic, ``REQ_EN`` and ``REL_EN`` with
                   their cycles.
-``core_reset``    ``rst_n`` low for 7 cycles in mid-traffic, with a register write
-                  whose effect falls on the first reset edge. A beat of DBID 0,
+``core_reset``    ``rst_n`` low for 7 cycles in mid-traffic, with a ``NODEID``
+                  write held off until after the reset and read back. A beat of DBID 0,
                   whose write sent nothing before the reset, is held on DAT port 1
                   from the first cycle with ``ready`` low and taken in the first
                   cycle after the reset. ``lcrdv`` pulses on all three links in
@@ -163,11 +171,21 @@ Run               Contents
                   cleared and ``REQ_EN`` set under a waiting request that takes
                   DBID 0 and leaves on that one credit. A second reset with the
                   traffic stopped, and a reset in test mode with pulses while
-                  ``mc_link_active`` is low.
+                  ``mc_link_active`` is low. Then 30 resets of 1 to 3 edges at
+                  both ``aclk`` phases, each with a ``NODEID`` write or a
+                  ``CTRL`` read presented one ``aclk`` edge before *e*, at *e*,
+                  *e* + 1 or *e* + 2: no address ready in a cycle that starts
+                  from *e* to *f* + 2, and every write transferred read back.
 ``axi_reset``     ``aresetn`` low in mid-traffic, with a write taken at edge
                   *e* + 2 (it takes effect, with no response) and one a cycle
                   later (not taken). A read in the first ``aclk`` cycle after the
-                  reset. A reset in test mode.
+                  reset. A reset in test mode. ``aresetn`` low for 1, 2, 3 and 4
+                  edges with a write and a read response pending: both valids low
+                  while the pin is low, neither response given after it, and a
+                  write and a read in the first ``aclk`` cycle allowed. One edge
+                  low with a write and a read transferred after the pin rises and
+                  before the reset ends: the write takes effect and neither is
+                  answered.
 ``random``        Seeded traffic on every port for 60 phases of random length:
                   request and beat rates, RSP stalls, partial and full writes with
                   random offsets, a few illegal requests and parity errors,
@@ -367,16 +385,19 @@ all runs          ``dbid_latency`` at most 3, ``pick_gap`` at most 39, ``chain_g
                   most 71 (``random``)
 ================= ======================================================================
 
-The twelve runs take about 2.0 s of processor time together in the sign-off
-build, of which ``random`` takes 0.75 s, ``chains`` 0.65 s, ``core_reset``
-0.15 s and ``credits`` 0.01 s. Together they reach all 390 lines and 170
-branches of the RTL in the sign-off coverage check. In its default draw the
-sign-off mutation check caught all 30 mutants drawn over all modules and 19
-of the 20 in control logic. The gate-level runs and other draws were not
-repeated with this bench.
+The twelve runs take 1.29 s of simulation together in the sign-off build.
+Together they reach all 398 lines and 174 branches of the RTL in the
+sign-off coverage check. In its default draw the sign-off mutation check
+caught all 30 mutants drawn over all modules and 19 of the 20 in control
+logic. Beside the draw, 21 mutants planted by hand in the favour and room
+terms of ``wdb_req_in``, the response registers and reset pin of
+``wdb_axil`` and ``core_reset_seen`` were all caught. Each check added for
+the favour, the register-slave reset and the core reset's address readies
+fails on the RTL before them. The gate-level runs were not repeated with
+this bench outside sign-off.
 
 The reference model (``make model-compare``) agrees with all twelve runs, in
-1,291,260 output values, ``mc_link_active`` among them. The four-state run
+1,401,418 output values, ``mc_link_active`` among them. The four-state run
 passes with no unknown output from cycle 12 to cycle 148 and no macro word
 written and read at one edge.
 

@@ -202,6 +202,20 @@ run 13.
     window; 21 slew misses at sign-off
 43b 43a with spare buffers on z_n and  ECO      eco       +9.5    0       +7.8      0         0 router  7,922.7 um2
     c1, signed off by stage
+44  repaired RTL, both grades; stopped d444324  global    -       -       -         -         -         -
+    in global placement (scan
+    stitching, record 22)
+45  900 MHz base, stopped in detailed  d444324  place     -14.9   -14.9   -8.0      -         -         7,230.9 um2
+    route (picker spare group 63 um
+    off its registers)
+45  grade base: -113.2 ps before the   d444324  eco       +10.0   0       -6.8      0         0 router  7,903.4 um2
+    trim, hold and attribute clock
+    slew missed
+46  900 MHz base; sign-off failed      d444324  eco       +10.0   0       +8.4      0         0 router  7,824.7 um2
+    crossings, port buffers, shift
+    hold of the reset pins
+46  900 MHz ECO revision, stage only   ECO      eco       +10.1   0       +8.1      0         0 router  7,829.3 um2
+46  grade base, stage only             d444324  eco       +10.0   0       +10.1     0         0 router  7,893.4 um2
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -264,3 +278,7 @@ Records
   kept wires held as obstructions and the check after the splice, the
   route's memory, the clean runs 41 and 42, and the metal-only revision
   signed off by stage.
+* ``22-reset-handshakes-and-request-turns.rst``: runs 44 to 47, the
+  register-slave and core-reset handshakes, the REQ ports' turns, the
+  ``aclk`` offset and the reset pins in scan, the port traces against the
+  released RTL, and both grades' bases laid out again.
