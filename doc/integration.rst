@@ -17,7 +17,18 @@ second rising edge of ``clk``. The two are timed as one synchronous pair.
 The divider may deliver ``aclk`` up to 50 ps early or late against ``clk``
 at the block's pins, at every corner, and the functional constraints add
 that offset to the uncertainty of every path between the two clocks, so
-sign-off holds the block to it. Inside the block
+sign-off holds the block to it. On run 47's 900 MHz layout those paths
+leave room for more (``make clock-report``, with the 50 ps included):
+
+====== ============== =============
+Corner ``aclk`` early ``aclk`` late
+====== ============== =============
+SS     138.7 ps       95.2 ps
+TT     111.8 ps       80.6 ps
+FF     63.6 ps        68.9 ps
+====== ============== =============
+
+Inside the block
 the ``aclk`` tree is delayed at its root to match the mean insertion delay
 of the ``clk`` tree. In scan shift both clocks come from the tester at
 100 MHz.

@@ -167,13 +167,53 @@ Run 47 ran the routed-block stage again on run 46's routed bases with
 commit 33cbdde, then the final stage and the hand-off views. Both
 outputs got their buffers and both reset pins their delay cells. The
 900 MHz base ended the stage at +10.2 ps of setup and +8.1 ps of hold
-with no slew or capacitance miss (25 swaps).
+with no slew or capacitance miss (25 swaps), and its sign-off, recorded in
+``runs/signoff.csv``, passed:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed, 76 s
+   PASS  electrical   13 of 13 items passed, 336 s
+   PASS  slack        36 of 36 items passed, 337 s
+   setup_slack_ns=0.010218 hold_slack_ns=0.008082 power_mw=97.662
+   SIGNOFF PASS hn_wdb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks of the same layout pass: clock tree limits met
+(``aclk`` -6.5 ps at SS, -18.0 ps at FF from the clk mean), SLVT 2.3%,
+scan shift through 16 chains (579 flops longest), core utilization 58.7%
+with the control column at 52.9%, and idle standard-cell power 9.1% of
+the workload's (2.281 of 25.019 mW). The clock report's new line gives
+the ``aclk`` offset at the pins that the layout tolerates, with the 50 ps
+of the constraints included:
+
+====== ============== =============
+Corner ``aclk`` early ``aclk`` late
+====== ============== =============
+SS     138.7 ps       95.2 ps
+TT     111.8 ps       80.6 ps
+FF     63.6 ps        68.9 ps
+====== ============== =============
+
+The grade's stage ended at +10.0 ps of setup and +9.6 ps of hold with no
+slew or capacitance miss (371 swaps). Its final views, checks and sign-off
+were not run.
+
+========================= =========== =========== ==========
+Item                      Run 46 base Run 47 base Limit
+========================= =========== =========== ==========
+Setup at sign-off         +10.0 ps    +10.2 ps    0
+Hold in shift, FF         -32.2 ps    met         0
+Port buffers              2 missing   pass        every port
+Crossings                 1 unmatched pass        listed
+Sign-off                  FAIL (3)    PASS        PASS
+========================= =========== =========== ==========
 
 What is open
 ------------
 
 The three ECO revisions were not built on run 47's bases, so none of them
-is signed off at the head. The favour costs a lone port some intake while
+is signed off at the head, and neither is the grade's base, whose sign-off
+was not run. The favour costs a lone port some intake while
 entries are short: with port 1 idle, each request that port 0 takes with
 the last spare entry passes the favour to port 1, so port 0 is offered the
 last entry only every other cycle, and a buffer fed by port 0 alone at

@@ -216,6 +216,9 @@ run 13.
     hold of the reset pins
 46  900 MHz ECO revision, stage only   ECO      eco       +10.1   0       +8.1      0         0 router  7,829.3 um2
 46  grade base, stage only             d444324  eco       +10.0   0       +10.1     0         0 router  7,893.4 um2
+47  900 MHz base, port buffers and     d444324  eco       +10.2   0       +8.1      0         0 router  7,825.1 um2
+    reset-pin delay cells; signed off
+47  grade base, stage only             d444324  eco       +10.0   0       +9.6      0         0 router  7,893.7 um2
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records

@@ -8,19 +8,19 @@ hn_wdb,bench_random_dataid_lines_per_cycle,0.786
 hn_wdb,bench_request_rate,2
 hn_wdb,bench_window_from_ns,258.9
 hn_wdb,bench_window_to_ns,1369.9
-hn_wdb,cell_area_um2,7824.74
+hn_wdb,cell_area_um2,7825.09
 hn_wdb,core_area_um2,18298.5
 hn_wdb,die_area_um2,19502.2
 hn_wdb,excepted_endpoints,28
 hn_wdb,exceptions,9
-hn_wdb,hold_slack_ns,-0.032203
+hn_wdb,hold_slack_ns,0.008082
 hn_wdb,max_delays_ns,2.689
 hn_wdb,period_ns,1.111
-hn_wdb,power_mw,97.6673
-hn_wdb,setup_slack_ns,0.010021
+hn_wdb,power_mw,97.6621
+hn_wdb,setup_slack_ns,0.010218
 hn_wdb,synth_cells,42301
 hn_wdb,timed_endpoints,38676
-hn_wdb,wire_length_um,563400
+hn_wdb,wire_length_um,563398
 hn_wdb_1g,bench_chain_gap,1
 hn_wdb_1g,bench_dbid_latency,2
 hn_wdb_1g,bench_egress_gbps,64
