@@ -218,6 +218,8 @@ entries are short: with port 1 idle, each request that port 0 takes with
 the last spare entry passes the favour to port 1, so port 0 is offered the
 last entry only every other cycle, and a buffer fed by port 0 alone at
 60% beats stays at 36 to 39 entries in use instead of 40 (bench ``idle``).
-The sustained figures are unchanged (57.6 GB/s in and out). The bench does
+The sustained figures are unchanged (57.6 GB/s in and out). Passing the
+favour on a take only while the other port's ``valid`` is high would keep
+a lone port at full rate; that RTL change has not been made. The bench does
 not exercise register accesses during a test-mode core reset, where the
 slave's address readies follow the pin and ``core_reset_seen``.
