@@ -195,8 +195,19 @@ FF     63.6 ps        68.9 ps
 ====== ============== =============
 
 The grade's stage ended at +10.0 ps of setup and +9.6 ps of hold with no
-slew or capacitance miss (371 swaps). Its final views, checks and sign-off
-were not run.
+slew or capacitance miss (371 swaps). Its sign-off failed one check of 28:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.050791 ns (at most 0.05), mc_dat0_data[15]$_SDFFE_PP0P_/CLK
+     at 0.4495, mean 0.3987; 35 of 1810 port registers over
+   SIGNOFF FAIL hn_wdb_1g (not signed off): 27 passed; failed: clocks
+
+The memory-side output registers sit at the bar that design review row 13
+foresaw, and the grade's routed-block stage holds only the capture gates'
+registers to it. The grade's other project checks pass (SLVT 3.3%, idle
+power 9.0%, utilization 59.1%, scan shift); its clock report fails on the
+same registers.
 
 ========================= =========== =========== ==========
 Item                      Run 46 base Run 47 base Limit
@@ -212,8 +223,8 @@ What is open
 ------------
 
 The three ECO revisions were not built on run 47's bases, so none of them
-is signed off at the head, and neither is the grade's base, whose sign-off
-was not run. The favour costs a lone port some intake while
+is signed off at the head, and neither is the grade's base, whose port
+registers miss the skew bar by 0.8 ps. The favour costs a lone port some intake while
 entries are short: with port 1 idle, each request that port 0 takes with
 the last spare entry passes the favour to port 1, so port 0 is offered the
 last entry only every other cycle, and a buffer fed by port 0 alone at

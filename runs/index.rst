@@ -218,7 +218,8 @@ run 13.
 46  grade base, stage only             d444324  eco       +10.0   0       +10.1     0         0 router  7,893.4 um2
 47  900 MHz base, port buffers and     d444324  eco       +10.2   0       +8.1      0         0 router  7,825.1 um2
     reset-pin delay cells; signed off
-47  grade base, stage only             d444324  eco       +10.0   0       +9.6      0         0 router  7,893.7 um2
+47  grade base; sign-off failed on     d444324  eco       +10.0   0       +10.8     0         0 router  7,893.7 um2
+    port register skew (+50.8 ps, SS)
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
