@@ -49,7 +49,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["core_reset_seen*", "s_axi_awready*", "s_axi_arready*"]
 modes = ["func"]
-reason = "rst_n, asserted asynchronously, holds the register slave's address readies low from the first clk edge that samples it low, directly and through core_reset_seen (synthesis merges the wready register into awready's); a register that samples the pin as it falls can go metastable, and it has the rest of its cycle to settle before any load samples it, (Hematite-WDB implementation plan, Clocks and resets)"
+reason = "rst_n, asserted asynchronously, holds the register slave's address readies low from the first clk edge that samples it low, directly and through core_reset_seen (synthesis merges the wready register into awready's); a register that samples the pin as it falls can go metastable, and it has the rest of its cycle to settle before any load samples it (Hematite-WDB implementation plan, Clocks and resets)"
 
 [[crossing]]
 scheme = "other"
