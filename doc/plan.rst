@@ -571,9 +571,16 @@ extracted arrival (runs, record 16). The routed-block stage therefore
 measures every capture subtree against the extracted mean and puts
 delay buffers ahead of each capture gate whose registers lead it by more
 than 44 ps, as many as bring them within 44 ps. That is the 50 ps bar
-less 6 ps for the stage's new route. The ECO revision of the grade is the
-same edit on the grade's final database, with that tree frozen, so the
-grade keeps whitespace and margin beside the pick loop.
+less 6 ps for the stage's new route. On the late side, a register subtree
+below a root chain whose port registers lag the mean by more than 44 ps
+moves up its chain to the net that brings its mean nearest the clk mean.
+The tree balances these subtrees on estimates, and at 1.0 GHz the
+bank-group subtree, which holds the memory-side output registers, came
+out of the route 32 ps late on average (runs, record 23).
+
+The ECO revision of the grade is the same edit on the grade's final
+database, with that tree frozen, so the grade keeps whitespace and margin
+beside the pick loop.
 
 Verification
 ------------

@@ -30,19 +30,19 @@ hn_wdb_1g,bench_random_dataid_lines_per_cycle,0.786
 hn_wdb_1g,bench_request_rate,2
 hn_wdb_1g,bench_window_from_ns,233
 hn_wdb_1g,bench_window_to_ns,1233
-hn_wdb_1g,cell_area_um2,7893.71
+hn_wdb_1g,cell_area_um2,7881.36
 hn_wdb_1g,core_area_um2,18298.5
 hn_wdb_1g,die_area_um2,19502.2
 hn_wdb_1g,excepted_endpoints,28
 hn_wdb_1g,exceptions,9
-hn_wdb_1g,hold_slack_ns,0.010814
+hn_wdb_1g,hold_slack_ns,0.009781
 hn_wdb_1g,max_delays_ns,2.467
 hn_wdb_1g,period_ns,1
-hn_wdb_1g,power_mw,108.688
-hn_wdb_1g,setup_slack_ns,0.010004
+hn_wdb_1g,power_mw,108.645
+hn_wdb_1g,setup_slack_ns,0.010017
 hn_wdb_1g,synth_cells,42301
 hn_wdb_1g,timed_endpoints,38676
-hn_wdb_1g,wire_length_um,595098
+hn_wdb_1g,wire_length_um,594735
 hn_wdb_1g_eco,bench_chain_gap,1
 hn_wdb_1g_eco,bench_dbid_latency,2
 hn_wdb_1g_eco,bench_egress_gbps,64

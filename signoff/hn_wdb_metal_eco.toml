@@ -28,5 +28,5 @@ start = "build/hn_wdb/route/final.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 # the grid's own layers; signal wires on M1 to M7 and vias up to V6 may change
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the three CREDIT_RESERVE registers are spare flops that the change joins to ungated clock leaves of u_csr, as the metal-only stage's log lists them"
-except = ["spare_csr0_sdfhx1_2", "spare_csr1_sdfhx1_2", "spare_credits0_sdfhx1_2"]
+reason = "the three registers that CREDIT_RESERVE adds are spare flops, which the change joins to ungated clock leaves of u_csr, as the metal-only stage's log lists them"
+except = ["spare_csr0_sdfhx1_2", "spare_csr1_sdfhx1_1", "spare_credits0_sdfhx1_2"]

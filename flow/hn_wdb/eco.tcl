@@ -111,6 +111,29 @@ if {$edit eq "" && $port_settle_margin ne ""} {
     puts [format "eco: %s registers %+.1f to %+.1f ps from the mean, %d delay buffers" [$gate getName] $least $most $count]
     for {set index 0} {$index < $count} {incr index} { pin_delay [$gate findITerm CLK] }
   }
+
+  # The late side: a register subtree below a root chain whose port
+  # registers lag the mean by more than the same bound moves up its chain
+  # (hoist), to the net that brings its registers' mean nearest the core
+  # mean. The tree balances these subtrees on estimates, and the grade's
+  # run 47 left the bank-group subtree, which holds the memory-side output
+  # registers, 32 ps late on average after the route and up to +50.8 ps.
+  set mean [core_mean slow]
+  set port_pins [dict create]
+  foreach pin [port_register_pins $async_inputs] { dict set port_pins [get_full_name $pin] 1 }
+  foreach root [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_regs_* [$root getName]]} continue
+    set registers [subtree_registers [[$root findITerm Y] getNet]]
+    set most ""
+    foreach pin $registers {
+      if {![dict exists $port_pins [get_full_name $pin]]} continue
+      set offset [expr {[pin_latency $pin slow] - $mean}]
+      if {$most eq "" || $offset > $most} { set most $offset }
+    }
+    if {$most eq "" || $most <= $bound} continue
+    puts [format "eco: %s port registers up to %+.1f ps from the mean" [$root getName] $most]
+    hoist [$root findITerm A] $registers $mean slow
+  }
 }
 
 # A level that sets aclk_settle_margin holds the aclk registers' mean within
