@@ -550,10 +550,13 @@ run 32's, release 1.1 (runs, record 18).
        capture gates, and the timing counts their latency. The
        routed-block stage settles each subtree within 44 ps of the
        extracted mean, since the tree's lead is set no finer than one
-       delay buffer (plan, speed grade).
+       delay buffer, and moves a register subtree whose port registers
+       lag the mean by more than 44 ps up its root chain (plan, speed
+       grade).
      - sign-off ``clocks`` of ``hn_wdb_1g`` after detailed route; spread
-       by capture gate in runs/, record 16 (run 25: 55.6 ps, 72 over;
-       run 29: 47.1 ps, none over; run 32: 46.8 ps, none over)
+       by capture gate in runs/, records 16 and 23 (run 25: 55.6 ps, 72
+       over; run 29: 47.1 ps, none over; run 32: 46.8 ps, none over;
+       run 47: 50.8 ps, 35 over; run 48: 38.9 ps, none over)
    * - 44
      - Port budgets relaxed with the period. Scaling them would let 405 ps
        of input delay pass on mesh inputs against the specified 450 ps,

@@ -52,20 +52,20 @@ hn_wdb_1g_eco,bench_random_dataid_lines_per_cycle,0.786
 hn_wdb_1g_eco,bench_request_rate,2
 hn_wdb_1g_eco,bench_window_from_ns,233
 hn_wdb_1g_eco,bench_window_to_ns,1233
-hn_wdb_1g_eco,cell_area_um2,7915.39
+hn_wdb_1g_eco,cell_area_um2,7885.37
 hn_wdb_1g_eco,core_area_um2,18298.5
 hn_wdb_1g_eco,die_area_um2,19502.2
-hn_wdb_1g_eco,eco_cells_changed,29
-hn_wdb_1g_eco,excepted_endpoints,6060
-hn_wdb_1g_eco,exceptions,10
-hn_wdb_1g_eco,hold_slack_ns,0.008504
-hn_wdb_1g_eco,max_delays_ns,6.5
+hn_wdb_1g_eco,eco_cells_changed,43
+hn_wdb_1g_eco,excepted_endpoints,28
+hn_wdb_1g_eco,exceptions,9
+hn_wdb_1g_eco,hold_slack_ns,0.010742
+hn_wdb_1g_eco,max_delays_ns,2.467
 hn_wdb_1g_eco,period_ns,1
-hn_wdb_1g_eco,power_mw,107.472
-hn_wdb_1g_eco,setup_slack_ns,0.010016
-hn_wdb_1g_eco,synth_cells,42171
-hn_wdb_1g_eco,timed_endpoints,38680
-hn_wdb_1g_eco,wire_length_um,592926
+hn_wdb_1g_eco,power_mw,108.655
+hn_wdb_1g_eco,setup_slack_ns,0.010012
+hn_wdb_1g_eco,synth_cells,42587
+hn_wdb_1g_eco,timed_endpoints,38688
+hn_wdb_1g_eco,wire_length_um,595134
 hn_wdb_eco,bench_chain_gap,1
 hn_wdb_eco,bench_dbid_latency,2
 hn_wdb_eco,bench_egress_gbps,57.6
@@ -75,20 +75,20 @@ hn_wdb_eco,bench_random_dataid_lines_per_cycle,0.786
 hn_wdb_eco,bench_request_rate,2
 hn_wdb_eco,bench_window_from_ns,258.9
 hn_wdb_eco,bench_window_to_ns,1369.9
-hn_wdb_eco,cell_area_um2,7926.24
+hn_wdb_eco,cell_area_um2,7829.91
 hn_wdb_eco,core_area_um2,18298.5
 hn_wdb_eco,die_area_um2,19502.2
-hn_wdb_eco,eco_cells_changed,33
-hn_wdb_eco,excepted_endpoints,6060
-hn_wdb_eco,exceptions,10
-hn_wdb_eco,hold_slack_ns,0.008906
-hn_wdb_eco,max_delays_ns,6.5
+hn_wdb_eco,eco_cells_changed,51
+hn_wdb_eco,excepted_endpoints,28
+hn_wdb_eco,exceptions,9
+hn_wdb_eco,hold_slack_ns,0.008593
+hn_wdb_eco,max_delays_ns,2.689
 hn_wdb_eco,period_ns,1.111
-hn_wdb_eco,power_mw,96.9694
-hn_wdb_eco,setup_slack_ns,0.010093
-hn_wdb_eco,synth_cells,42171
-hn_wdb_eco,timed_endpoints,38680
-hn_wdb_eco,wire_length_um,608874
+hn_wdb_eco,power_mw,97.6681
+hn_wdb_eco,setup_slack_ns,0.010494
+hn_wdb_eco,synth_cells,42587
+hn_wdb_eco,timed_endpoints,38688
+hn_wdb_eco,wire_length_um,563770
 hn_wdb_metal_eco,bench_chain_gap,1
 hn_wdb_metal_eco,bench_dbid_latency,2
 hn_wdb_metal_eco,bench_egress_gbps,57.6
@@ -98,19 +98,19 @@ hn_wdb_metal_eco,bench_random_dataid_lines_per_cycle,0.786
 hn_wdb_metal_eco,bench_request_rate,2
 hn_wdb_metal_eco,bench_window_from_ns,258.9
 hn_wdb_metal_eco,bench_window_to_ns,1369.9
-hn_wdb_metal_eco,cell_area_um2,7922.71
+hn_wdb_metal_eco,cell_area_um2,7825.09
 hn_wdb_metal_eco,core_area_um2,18298.5
 hn_wdb_metal_eco,die_area_um2,19502.2
-hn_wdb_metal_eco,excepted_endpoints,6060
-hn_wdb_metal_eco,exceptions,10
-hn_wdb_metal_eco,hold_slack_ns,0.007835
-hn_wdb_metal_eco,max_delays_ns,6.5
+hn_wdb_metal_eco,excepted_endpoints,28
+hn_wdb_metal_eco,exceptions,9
+hn_wdb_metal_eco,hold_slack_ns,-0.04201
+hn_wdb_metal_eco,max_delays_ns,2.689
 hn_wdb_metal_eco,metal_cells_added,0
 hn_wdb_metal_eco,metal_cells_moved,0
 hn_wdb_metal_eco,metal_cells_resized,0
 hn_wdb_metal_eco,period_ns,1.111
-hn_wdb_metal_eco,power_mw,96.9749
-hn_wdb_metal_eco,setup_slack_ns,0.009512
-hn_wdb_metal_eco,synth_cells,42171
-hn_wdb_metal_eco,timed_endpoints,38680
-hn_wdb_metal_eco,wire_length_um,611717
+hn_wdb_metal_eco,power_mw,97.6776
+hn_wdb_metal_eco,setup_slack_ns,0.010156
+hn_wdb_metal_eco,synth_cells,42587
+hn_wdb_metal_eco,timed_endpoints,38688
+hn_wdb_metal_eco,wire_length_um,567756
