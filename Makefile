@@ -427,7 +427,9 @@ METAL_BUILD := build/$(LEVEL)_metal_eco
 # the ECO revision's
 METAL_THREADS := 4
 METAL_DIGEST := eco/$(LEVEL).base.digest
-METAL_STAGE_IN := $(ECO_BASE) $(METAL_DIGEST) scripts/base_digest.py eco/credit_reserve_spare_cone.v \
+# the base's extraction, which the stage's hold repair on spare buffers reads
+METAL_BASE_SPEF := $(BUILD)/final/$(DESIGN).spef
+METAL_STAGE_IN := $(ECO_BASE) $(METAL_BASE_SPEF) $(METAL_DIGEST) scripts/base_digest.py eco/credit_reserve_spare_cone.v \
 	$(SETUP) $(LIB) $(SDC) flow/lib/clocks.tcl flow/$(DESIGN)/eco_function.tcl flow/$(DESIGN)/metal_eco.tcl \
 	flow/$(DESIGN)/metal_route.py flow/$(DESIGN)/metal_splice.py flow/$(DESIGN)/metal_check.py
 # routes of the changed nets, each checked against the kept wires; a kept
@@ -448,7 +450,7 @@ $(METAL_BUILD)/eco/$(DESIGN).odb: $(METAL_BUILD)/eco/inputs.sha
 	python3 scripts/base_digest.py $(ECO_BASE) --check $(METAL_DIGEST) > $(METAL_BUILD)/eco/digest.log 2>&1 || \
 		{ cat $(METAL_BUILD)/eco/digest.log; exit 1; }
 	cat $(METAL_BUILD)/eco/digest.log
-	BUILD=$(METAL_BUILD) ECO_INPUT=$(ECO_BASE) ECO_CONE=eco/credit_reserve_spare_cone.v \
+	BUILD=$(METAL_BUILD) ECO_INPUT=$(ECO_BASE) BASE_SPEF=$(METAL_BASE_SPEF) ECO_CONE=eco/credit_reserve_spare_cone.v \
 		openroad -exit -no_init -threads $(METAL_THREADS) -log $(METAL_BUILD)/eco/openroad.log flow/$(DESIGN)/metal_eco.tcl
 	rm -f $(METAL_BUILD)/eco/reroute_nets.txt
 	for pass in $$(seq 1 $(METAL_PASSES)); do \
