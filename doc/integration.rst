@@ -180,7 +180,10 @@ the fill stay (``scripts/metal_changes.py`` lists the spares used, the
 nets and the layers). ``hn_wdb_metal_eco`` is the CREDIT_RESERVE change
 built this way (``make metal-signoff``). It uses 70 spares and ended in
 SIGNOFF PASS in run 43b, made by stage; release 1.2, which would ship
-its masks, waits for one clean ``make signoff`` of all five levels.
+its masks, waits for one clean ``make signoff`` of all five levels. On
+the base of the repaired RTL the change also takes ten spare buffers for
+hold (the ``aclk`` offset), 90 spares in all, and it ended in SIGNOFF
+PASS in run 49.
 
 The route's own session takes about 15 GB, and the chip team's machine
 must allow for it beside whatever else runs.

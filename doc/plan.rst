@@ -491,7 +491,13 @@ The old "count is zero" cells stay, with the outputs that only those pins
 loaded left open. No cell is added, moved, resized or given another
 flavour, fill stays, and so no trim or repair that inserts or sizes cells
 can run; a slew or hold miss may be mended only with spare buffers and
-inverters. Only the changed
+inverters. The stage therefore times the edited block on the base's own
+extraction, with the changed nets estimated, and puts free spare buffers,
+nearest first, ahead of every data or scan input on a changed net that
+holds less than 15 ps at either corner. The 50 ps ``aclk`` offset asks
+about 58 ps of hold at FF of the paths from the write-data registers into
+the new registers, which reach them through three or four spare gates
+(runs, record 23). Only the changed
 nets are routed: every other signal net keeps its wires, which a session
 of its own holds as obstructions (the router's patches included), within
 a window around the changed nets' cells outside which the signal layers

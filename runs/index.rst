@@ -220,6 +220,21 @@ run 13.
     reset-pin delay cells; signed off
 47  grade base; sign-off failed on     d444324  eco       +10.0   0       +10.8     0         0 router  7,893.7 um2
     port register skew (+50.8 ps, SS)
+48  grade base, late register          d444324  eco       +10.0   0       +9.8      0         0 router  7,881.4 um2
+    subtree settled; signed off
+48  900 MHz base stage again; the      d444324  eco       +10.2   0       +8.1      0         0 router  7,825.1 um2
+    same database byte for byte
+48  900 MHz ECO revision; signed       ECO      eco       +10.5   0       +8.6      0         0 router  7,829.9 um2
+    off
+48  grade ECO revision; signed off     ECO      eco       +10.0   0       +10.7     0         0 router  7,885.4 um2
+48  metal-only revision; hold          ECO      eco       +10.2   0       -42.0     -         0 router  7,825.1 um2
+    missed at FF (aclk offset),
+    frozen names
+49a metal-only, hold on spares;        ECO      eco       -       -       -         -         -         -
+    extraction rewrote kept wires,
+    stopped
+49  metal-only, hold on spare          ECO      eco       +10.2   0       +1.4      -         0 router  7,825.1 um2
+    buffers; signed off
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -286,3 +301,7 @@ Records
   register-slave and core-reset handshakes, the REQ ports' turns, the
   ``aclk`` offset and the reset pins in scan, the port traces against the
   released RTL, and both grades' bases laid out again.
+* ``23-late-port-subtree-and-eco-revisions.rst``: runs 48 to 49, the
+  grade's late register subtree settled on the routed block, both
+  all-layer ECO revisions signed off on the new bases, and the metal-only
+  revision's hold on spare buffers.

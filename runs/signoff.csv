@@ -103,14 +103,14 @@ hn_wdb_metal_eco,core_area_um2,18298.5
 hn_wdb_metal_eco,die_area_um2,19502.2
 hn_wdb_metal_eco,excepted_endpoints,28
 hn_wdb_metal_eco,exceptions,9
-hn_wdb_metal_eco,hold_slack_ns,-0.04201
+hn_wdb_metal_eco,hold_slack_ns,0.001423
 hn_wdb_metal_eco,max_delays_ns,2.689
 hn_wdb_metal_eco,metal_cells_added,0
 hn_wdb_metal_eco,metal_cells_moved,0
 hn_wdb_metal_eco,metal_cells_resized,0
 hn_wdb_metal_eco,period_ns,1.111
-hn_wdb_metal_eco,power_mw,97.6776
-hn_wdb_metal_eco,setup_slack_ns,0.010156
+hn_wdb_metal_eco,power_mw,97.6797
+hn_wdb_metal_eco,setup_slack_ns,0.010196
 hn_wdb_metal_eco,synth_cells,42587
 hn_wdb_metal_eco,timed_endpoints,38688
-hn_wdb_metal_eco,wire_length_um,567756
+hn_wdb_metal_eco,wire_length_um,568287
