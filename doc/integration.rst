@@ -28,6 +28,10 @@ TT     111.8 ps       80.6 ps
 FF     63.6 ps        68.9 ps
 ====== ============== =============
 
+The metal-only revision of run 49 leaves less room early at FF, 51.4 ps,
+because its spare buffers give the new registers' data paths just enough
+hold.
+
 Inside the block
 the ``aclk`` tree is delayed at its root to match the mean insertion delay
 of the ``clk`` tree. In scan shift both clocks come from the tester at
