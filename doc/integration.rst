@@ -40,8 +40,9 @@ of the ``clk`` tree. In scan shift both clocks come from the tester at
 Resets
 ------
 
-``rst_n`` and ``aresetn`` may be asserted and released at any time, and
-each is synchronized inside the block. A core reset alone loses every
+``rst_n`` and ``aresetn`` may be asserted and released at any time,
+provided that each is sampled low by at least one rising edge of its
+clock, and each is synchronized inside the block. A core reset alone loses every
 write in flight and every memory-side credit, so the mesh requesters must
 drop the DBIDs given before it, and the memory-side link must be reset with
 the block and then return its credits again (Hematite-WDB interface,

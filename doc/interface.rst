@@ -23,8 +23,9 @@ document count from the cycle in which a transfer takes place. A
 ``valid`` and ``ready`` are both high. A sender may raise or drop
 ``valid``, and change the payload, in any cycle; only the values at the
 transfer edge count. Every ``ready`` and every ``valid`` driven by the
-block comes from a register, so neither depends on an input in the same
-cycle. While a ``valid`` driven by the block is low, the other outputs of
+block comes from a register, except that ``aresetn`` holds
+``s_axi_bvalid`` and ``s_axi_rvalid`` low while it is low, so none depends
+on another input in the same cycle. While a ``valid`` driven by the block is low, the other outputs of
 its interface hold the values of the last transfer or flit, or zero after
 reset. The node-ID fields (``txrspN_srcid``, ``mc_req_srcid`` and
 ``mc_req_tgtid``) are the exception: they show ``NODEID`` at all times.
@@ -456,7 +457,8 @@ field is lowered again.
 Resets
 ------
 
-``rst_n`` resets the core: every tracker entry, the queues, the credit
+Each reset pin must be sampled low by at least one rising edge of its
+clock. ``rst_n`` resets the core: every tracker entry, the queues, the credit
 counters and the registers of the core domain, which are all registers
 listed above. ``aresetn`` resets the register slave alone. Each is
 asserted asynchronously and passes through a synchronizer of two
@@ -514,7 +516,9 @@ Test mode
    state is reset at every edge at which its reset pin is sampled low, and
    its port readies and valids are low from the cycle after that edge.
    The register slave raises no address ready in an ``aclk`` cycle that
-   starts at a ``clk`` edge from *e* to *f*.
+   starts at a ``clk`` edge from *e* to *f*. A register write that would
+   take effect at a core reset edge takes effect at the next ``clk`` edge
+   instead if the core has left reset there, and is lost otherwise.
    ``mc_link_active`` follows the same rule, so it rises in the cycle
    after the first edge at which ``rst_n`` is sampled high. An ``lcrdv``
    pulse sampled at that edge already counts, one cycle before
