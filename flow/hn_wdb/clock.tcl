@@ -42,6 +42,23 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none
+
+# A buffer at the clk pin takes the pin's loads, so that the pin carries one
+# buffer input, as the aclk pin does. The tree builder puts its root buffer
+# among the sinks, 50 um into the core, and with that wire on the pin clk
+# entered the block 29.5 ps after aclk at SS through the same port buffer
+# (run 47's layout), a lag that the offset between the clocks leaves out.
+set clk_net [$block findNet clk]
+set entry [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_entry_clk]
+set entry_net [clock_net clknet_entry_clk]
+foreach iterm [$clk_net getITerms] {
+  $iterm disconnect
+  $iterm connect $entry_net
+}
+[$entry findITerm A] connect $clk_net
+[$entry findITerm Y] connect $entry_net
+$entry setLocation [expr {[$pin_box xMax] + 1000}] [$pin_box yMin]
+$entry setPlacementStatus PLACED
 estimate_parasitics -placement
 clear_branches
 

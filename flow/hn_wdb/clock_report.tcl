@@ -83,8 +83,24 @@ proc pair_slack {from to type} {
 
 set early [expr {$pin_offset + min([pair_slack clk aclk max], [pair_slack aclk clk min])}]
 set late [expr {$pin_offset + min([pair_slack clk aclk min], [pair_slack aclk clk max])}]
-puts [format "aclk at the pins against clk, with %d ps in the constraints: %.1f ps early and %.1f ps late tolerated" \
+puts [format "aclk at its driver against clk at its own, with %d ps in the constraints: %.1f ps early and %.1f ps late tolerated" \
   $pin_offset $early $late]
+
+# the constraints drive both clock pins from the same port buffer, so a
+# heavier load on one pin delays that clock into the block; a parent that
+# aligns the two clocks at the pins sees the room shifted by that lag
+proc entry_arrival {port corner} {
+  set times {}
+  foreach iterm [[[ord::get_db_block] findNet $port] getITerms] {
+    set value [pin_latency [sta::find_pin [$iterm getName]] $corner]
+    if {$value ne ""} { lappend times $value }
+  }
+  if {![llength $times]} { error "no clock arrival on the loads of $port" }
+  return [tcl::mathfunc::min {*}$times]
+}
+set entry_lag [expr {[entry_arrival clk $corner] - [entry_arrival aclk $corner]}]
+puts [format "clk reaches its first stage %.1f ps after aclk; with the pins aligned, %.1f ps early and %.1f ps late tolerated" \
+  $entry_lag [expr {$early + $entry_lag}] [expr {$late - $entry_lag}]]
 
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} { error "[llength $failures] clock tree limits broken" }

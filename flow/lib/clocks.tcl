@@ -263,6 +263,8 @@ proc hoist_net {clock_pin sinks target corner} {
     set input [$driver findITerm A]
     set saved [expr {$arrival - [pin_latency [sta::find_pin [$input getName]] $corner]}]
     set net [$input getNet]
+    # a clock pin keeps its single entry buffer
+    if {[llength [$net getBTerms]]} break
     if {abs($excess - $saved) < $error} {
       set best $net
       set error [expr {abs($excess - $saved)}]
