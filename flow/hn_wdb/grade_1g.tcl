@@ -10,6 +10,12 @@ set mirror_apart 0
 # port registers against the mean arrival: 5% of the period at sign-off
 set port_skew_limit 50
 
+# global route repairs a second round unless the first comes within 20 ps;
+# run 50's first round ended at -47.2 ps, inside the 900 MHz floor, and its
+# detailed route came out at -84.5 ps and the routed block at -234.9 ps with
+# 19 slew misses, where run 47's second round had reached +9.1 ps
+set global_setup_floor -20
+
 # the tree's 35 ps lead left the beat registers of run 25 45 ps ahead of
 # the extracted mean on average, and up to 55.6; the routed-block stage
 # brings each capture gate's registers within 44, and the new route moves
