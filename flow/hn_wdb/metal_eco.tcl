@@ -36,6 +36,32 @@ set eco_pin_takeovers {
   dat0_taken_low {_55882_/A1 _34832_ _55882_/A2 _34833_}
   dat1_taken_low {_55882_/C _34837_}
 }
+
+# a repair buffer of the base can stand between a pin and the net that it
+# replaces (run 50: load_slew15831 ahead of _55883_/B2); the pin then
+# carries the same signal on the buffer's net, which the check takes instead
+proc buffered_net {pin expected} {
+  lassign [split $pin /] inst_name pin_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { return $expected }
+  set current [[$inst findITerm $pin_name] getNet]
+  if {$current eq "NULL"} { return $expected }
+  set net $current
+  while {[$net getName] ne $expected} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $expected }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return $expected }
+  }
+  if {$current ne $net} { puts "eco: $pin takes [$current getName], a buffered copy of $expected" }
+  return [$current getName]
+}
+set eco_pin_takeovers [dict map {name pins} $eco_pin_takeovers {
+  concat {*}[lmap {pin old} $pins { list $pin [buffered_net $pin $old] }]
+}]
 source flow/hn_wdb/eco_function.tcl
 
 # Hold on spare buffers. The new registers take their data from aclk
