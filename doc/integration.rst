@@ -17,20 +17,25 @@ second rising edge of ``clk``. The two are timed as one synchronous pair.
 The divider may deliver ``aclk`` up to 50 ps early or late against ``clk``
 at the block's pins, at every corner, and the functional constraints add
 that offset to the uncertainty of every path between the two clocks, so
-sign-off holds the block to it. On run 47's 900 MHz layout those paths
-leave room for more (``make clock-report``, with the 50 ps included):
+sign-off holds the block to it. Sign-off drives each clock pin, as every
+input, through a ``BUFx4_ASAP7_75t_R``. Each clock pin carries one buffer
+input (1.1 to 1.4 fF on ``clk``, 0.7 to 0.8 fF on ``aclk``), so through
+those drivers the two clocks enter the block within 1 ps of each other,
+and the offset counts the same whether the chip aligns the clocks at the
+pins or at its own port buffers. On run 50's 900 MHz layout the paths
+between the clocks leave room for more, with the 50 ps included and the
+pins aligned (``make clock-report``):
 
 ====== ============== =============
 Corner ``aclk`` early ``aclk`` late
 ====== ============== =============
-SS     138.7 ps       95.2 ps
-TT     111.8 ps       80.6 ps
-FF     63.6 ps        68.9 ps
+SS     137.1 ps       81.8 ps
+TT     116.8 ps       72.2 ps
+FF     63.9 ps        67.5 ps
 ====== ============== =============
 
-The metal-only revision of run 49 leaves less room early at FF, 51.4 ps,
-because its spare buffers give the new registers' data paths just enough
-hold.
+The metal-only revision of run 50 leaves less room early at FF, 46.9 ps,
+and so misses the 50 ps by 3.1 ps (Hematite-WDB runs, record 24).
 
 Inside the block
 the ``aclk`` tree is delayed at its root to match the mean insertion delay

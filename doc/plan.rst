@@ -169,7 +169,12 @@ its root to the mean insertion delay of the ``clk`` tree, within 30 ps at
 every corner. The tree balances the root at the slow corner, where the
 fast corner's shorter insertion delay widens the gap by about a third,
 so the routed-block stage adds delay at the root when the extracted
-offset at either corner comes within 5 ps of the limit.
+offset at either corner comes within 5 ps of the limit. A buffer at the
+``clk`` pin takes every load of the pin, the tree's root buffer among
+them, so that each clock pin carries one buffer input. Sign-off drives
+both pins through the same port buffer, and equal loads keep the two
+clocks entering together, so the 50 ps offset holds at the pins as it
+does at those buffers.
 
 Each reset pin passes through a two-register ``wdb_sync`` in its own
 domain and then one more register, giving two reset signals a domain:

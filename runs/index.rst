@@ -235,6 +235,24 @@ run 13.
     stopped
 49  metal-only, hold on spare          ECO      eco       +10.2   0       +1.4      -         0 router  7,825.1 um2
     buffers; signed off
+50  900 MHz base, clock stage with     d444324  cts       +9.8    0       +4.2      -         -         7,607.7 um2
+    a buffer at the clk pin
+50  global route and repair            d444324  grt       +14.3   0       +0.1      0         -         7,780.5 um2
+50  detailed route, extracted          d444324  routed    -24.5   -55.3   -5.3      0         0 router  7,780.5 um2
+50  routed-block stage; signed off     d444324  eco       +10.5   0       +8.8      0         0 router  7,828.4 um2
+50  900 MHz ECO revision; signed off   ECO      eco       +13.0   0       +8.8      0         0 router  7,833.5 um2
+50a grade, one global-route round      d444324  grt       -47.2   -4,767  -0.6      0         -         7,767.1 um2
+    inside the -50 ps floor
+50a grade, detailed route              d444324  routed    -84.5   -19,099 -5.6      0         0 router  7,767.1 um2
+50a grade, routed-block stage; 19      d444324  eco       +10.0   0       +0.8      0         0 router  7,873.3 um2
+    slew misses left; not signed off
+50  grade, second global-route round   d444324  grt       +8.4    0       +4.0      0         -         7,801.2 um2
+    (floor -20 ps)
+50  grade, detailed route              d444324  routed    -53.9   -6,494  -8.0      0         0 router  7,801.2 um2
+50  grade, routed-block stage          d444324  eco       +10.1   0       +7.0      0         0 router  7,937.1 um2
+50  grade ECO revision, stage only     ECO      eco       +10.2   0       +9.3      0         0 router  7,941.4 um2
+50  metal-only revision; hold and      ECO      eco       +11.1   0       -3.1      -         0 router  7,828.4 um2
+    slew missed at sign-off
 === ================================== ======== ========= ======= ======= ========= ========= ========= ===========
 
 Records
@@ -305,3 +323,6 @@ Records
   grade's late register subtree settled on the routed block, both
   all-layer ECO revisions signed off on the new bases, and the metal-only
   revision's hold on spare buffers.
+* ``24-clock-entry.rst``: run 50, the clk pin's load against the aclk
+  pin's, a buffer at the clk pin, the grade's global-route floor, and the
+  levels laid out again.
