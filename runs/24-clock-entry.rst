@@ -190,8 +190,9 @@ Level                Sign-off           Setup     Hold      Project checks
 ``hn_wdb_1g``        PASS, 28 checks    +10.1 ps  +7.0 ps   clock report fails at FF: ``aclk``
                                                             mean -32.7 ps from the clk mean (30);
                                                             pick loop +80.5 ps
-``hn_wdb_1g_eco``    not finished       -         -         clock report fails at SS: 2 port
-                                                            registers +51.7 ps from the mean (50.0)
+``hn_wdb_1g_eco``    FAIL: clocks       +9.0 ps   +9.3 ps   clock report fails at SS: 2 port
+                                                            registers +51.7 ps from the mean (50.0);
+                                                            88 of 300 cells
 ``hn_wdb_metal_eco`` FAIL: slack,       +11.1 ps  -3.1 ps   pass; 88 spares, shapes on V1 to M7
                      electrical                             only; pick loop +100.6 ps
 ==================== ================== ========= ========= ======================================

@@ -52,20 +52,20 @@ hn_wdb_1g_eco,bench_random_dataid_lines_per_cycle,0.786
 hn_wdb_1g_eco,bench_request_rate,2
 hn_wdb_1g_eco,bench_window_from_ns,233
 hn_wdb_1g_eco,bench_window_to_ns,1233
-hn_wdb_1g_eco,cell_area_um2,7885.37
+hn_wdb_1g_eco,cell_area_um2,7941.39
 hn_wdb_1g_eco,core_area_um2,18298.5
 hn_wdb_1g_eco,die_area_um2,19502.2
-hn_wdb_1g_eco,eco_cells_changed,43
+hn_wdb_1g_eco,eco_cells_changed,46
 hn_wdb_1g_eco,excepted_endpoints,28
 hn_wdb_1g_eco,exceptions,9
-hn_wdb_1g_eco,hold_slack_ns,0.010742
+hn_wdb_1g_eco,hold_slack_ns,0.00925
 hn_wdb_1g_eco,max_delays_ns,2.467
 hn_wdb_1g_eco,period_ns,1
-hn_wdb_1g_eco,power_mw,108.655
-hn_wdb_1g_eco,setup_slack_ns,0.010012
+hn_wdb_1g_eco,power_mw,108.779
+hn_wdb_1g_eco,setup_slack_ns,0.009016
 hn_wdb_1g_eco,synth_cells,42587
 hn_wdb_1g_eco,timed_endpoints,38688
-hn_wdb_1g_eco,wire_length_um,595134
+hn_wdb_1g_eco,wire_length_um,596294
 hn_wdb_eco,bench_chain_gap,1
 hn_wdb_eco,bench_dbid_latency,2
 hn_wdb_eco,bench_egress_gbps,57.6
