@@ -89,8 +89,11 @@ so that no later step puts a load back on the pin.
 Run 50
 ------
 
-Run 50 laid out both grades again from the clock stage on, with commit
-2363451; synthesis, floorplan and placement were unchanged. The 900 MHz
+Run 50 laid out the 900 MHz base again from the clock stage on, with
+commit 2363451, whose synthesis, floorplan and placement were unchanged,
+and its ECO revision on it. The grade's first pass (run 50a) also used
+2363451, and its second, with its ECO revision, commit 0249447, from
+synthesis (below). The metal-only revision used commit 21ec61a. The 900 MHz
 base's clock stage put ``clkbuf_entry_clk`` at (2.3, 86.7) um, beside
 the pin, and the ``aclk`` root delay settled one buffer shorter than in
 run 47 (15 buffers against 16).
